@@ -1,0 +1,337 @@
+Trace renderer interface
+========================
+
+The block has a segment stream in, a stripe stream out, a byte-wide register ring, and clock, reset and scan pins.
+Every port is registered at the boundary, and no path runs combinationally from one port to another.
+The arithmetic that turns segments into coverage is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - Ring clock, 10 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Ring reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Segment stream
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     -
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - west
+     -
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - Not checked
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - On a second beat, ends the frame
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Stripe stream
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - east
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last beat of a stripe
+   * - ``m_axis_tuser``
+     - out
+     - 6
+     - ``clk``
+     - east
+     - Stripe index
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - Register ring
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     -
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     -
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - south
+     - Bits 7:0 on ``clk``, bit 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - south
+     - Low until the chains are stitched
+
+Segment stream
+--------------
+
+The segment stream is AXI4-Stream.
+A segment is two beats, bits 63:0 first and bits 95:64 in ``tdata[31:0]`` second, which the sender marks with ``tkeep`` = 0xFF and 0x0F.
+``tlast`` on a second beat ends the frame. On a first beat it is ignored.
+``s_axis_tready`` is high only during intake and while the core is out of reset, and a frame's beats are accepted at up to one a cycle.
+From the 513th segment of a frame on, segments are accepted and dropped, and the overflow flag is set.
+``s_axis_tready`` is low from the end of a frame until the frame has been drawn.
+
+Stripe stream
+-------------
+
+Each stripe of the frame leaves as 512 beats, in stripe order, with the stripe index on ``m_axis_tuser`` and ``m_axis_tlast`` on beat 511.
+Beat ``b`` carries row ``b >>> 5`` of the stripe, word column ``2 (b mod 32)`` in ``tdata[31:0]`` and word column ``2 (b mod 32) + 1`` in ``tdata[63:32]``.
+Pixel ``16c + i`` of a row is in bits ``2i + 1 : 2i`` of word ``c``, and holds coverage 0 to 3.
+With ``m_axis_tready`` held high, the beats of a stripe are back to back, so a stripe takes 512 cycles from its first beat to its last.
+``m_axis_tready`` may drop at any time without loss.
+``m_axis_tvalid`` is low while the core is in reset.
+
+Register ring
+-------------
+
+The ring is byte-wide and store-and-forward, with no back-pressure.
+A ring frame is nine bytes on nine consecutive cycles with ``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Hop count
+   * - 1
+     - Command: bit 0 set for a write, clear for a read. Other bits are 0
+   * - 2, 3
+     - Register address, low byte first
+   * - 4 to 7
+     - Data, low byte first
+   * - 8
+     - Status, sent as 0x00
+
+The node sends every frame on, with the hop count less one, starting exactly 16 ``ring_clk`` cycles after the frame's first byte arrived.
+A frame that arrives with hop count 0 is addressed to this node.
+The node carries out the access, puts the read data (or, for a write, the written data) into bytes 4 to 7, and writes the status into byte 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0x01
+     - Done: the access landed, and a read's data is in the frame
+   * - 0x02
+     - Not accepted: the core was in reset, the previous access had not finished, or the core did not answer by the time byte 4 was sent. The access did not land
+   * - other
+     - Passed on unchanged from a frame that was not addressed to this node
+
+Frames must start at least 32 ``ring_clk`` cycles apart.
+While ``ring_rst_n`` is low, or until its synchronizer has released, the node takes no frame and sends nothing.
+A frame that is in the node when its ring reset asserts is dropped.
+
+One-sided resets
+~~~~~~~~~~~~~~~~
+
+An access that meets a reset of one side lands whole or not at all.
+
+- A ring reset during an access drops the frame. The core finishes the access that it has already seen, and its registers are kept.
+- A core reset before the core has seen the request gives status 0x02, and nothing lands.
+- A core reset after the core has carried out the access and before its acknowledge reaches the node gives status 0x02 too.
+  A register write is then cleared by the reset anyway. A correction write stays in the table, since the reset keeps corrections, so the host rewrites the corrections of any die it was writing when the core was reset.
+- After either reset ends, the first frame is served normally.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses.
+Reads of an address that is not listed return 0, and writes to it are ignored, both with status 0x01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x54520001
+     - Block identifier
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0x0000003F
+     - Bits 5:0: stripes in a frame, less one (N - 1). Other bits read 0
+   * - 0x0002
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0: coverage sweep done. Bit 1: intake. Bit 2: render. Bit 3: overflow (sticky, write 1 to clear). Bit 4: drain busy
+   * - 0x0003
+     - ``SEGMENTS``
+     - RO
+     - 0
+     - Segments accepted in the current frame, counting dropped ones, up to 65535
+   * - 0x0004
+     - ``DROPPED_DEGENERATE``
+     - RO, write clears
+     - 0
+     - Strokes of zero length or width dropped by setup
+   * - 0x0005
+     - ``DROPPED_OUTSIDE``
+     - RO, write clears
+     - 0
+     - Strokes dropped by setup as outside the frame
+   * - 0x0006
+     - ``FRAMES``
+     - RO
+     - 0
+     - Frames whose last stripe has been drawn
+   * - 0x0007
+     - ``MERGED_WORDS``
+     - RO, write clears
+     - 0
+     - Words written by the accumulator's merges
+   * - 0x0008
+     - ``MERGE_CYCLES``
+     - RO, write clears
+     - 0
+     - Cycles from the first span that reached the accumulator to the last word that it wrote, inclusive
+   * - 0x0100 to 0x01FF
+     - ``CORRECTION``
+     - RW
+     - kept
+     - Correction table word ``address - 0x0100``
+
+A write to ``MERGED_WORDS`` or ``MERGE_CYCLES`` clears both.
+Counters stop at their largest value.
+``CONTROL`` is taken when the first beat of a frame is accepted, so a write during a frame applies to the next one.
+
+Correction writes
+~~~~~~~~~~~~~~~~~
+
+A die's correction changes whole.
+A write to an even word ``2d`` is held in a staging register and does not reach the table.
+A write to the odd word ``2d + 1`` then writes the staged word to ``2d`` and the new word to ``2d + 1`` in two back-to-back cycles, while fetch is held.
+A write to an odd word whose even word was not the last one staged writes the odd word alone.
+Reads return the table, never the staging register.
+Fetch reads a die's two words as a pair, so each segment is moved either by the whole old correction or by the whole new one, even when its die's correction is rewritten while its segments stream in.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Clears the pipeline, buckets, registers and counters. Keeps the corrections. Starts the coverage sweep (512 cycles). ``s_axis_tready`` and ``m_axis_tvalid`` stay low in reset. After release the block is in intake, and render waits for the sweep
+   * - ``ring_rst_n`` alone
+     - Drops the ring frame in flight. Core registers are unchanged
+   * - both
+     - Both of the above
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two spans on the same word
+     - Both land, in any order, and the result is the same
+   * - A correction write while its die's segments stream in
+     - Each segment uses the whole old or the whole new pair. Which segment gets which depends on timing
+   * - A register read of a correction word while fetch reads it
+     - Both read the table. Neither waits
+   * - A ``CONTROL`` write during a frame
+     - Applies from the next frame
+   * - A counter write that clears while the counter counts
+     - The clear wins in that cycle
