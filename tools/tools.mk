@@ -1,0 +1,10 @@
+# TOOL COMMANDS
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+
+THREADS ?= 8
+
+# Layout stages run a Tcl script in a batch session with a pinned thread count.
+PNR_RUN  = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
