@@ -327,7 +327,8 @@ Beat ``b`` (0 to 511) of a stripe carries row ``b >>> 5`` and word columns ``2 (
 Both words lie at address ``b``, one in each bank.
 The drain writes zeros at that address one cycle after the read.
 It issues a read only when its output FIFO has room for every read in flight.
-The FIFO holds eight beats, more than the read loop (address register, macro, capture register, transport to the east edge, port register and registered ready).
+The FIFO holds eight beats, more than the read loop (address register, macro, capture register, transport to the east edge and port register).
+``m_axis_tready`` goes only to the load enable of the output registers and the FIFO's read, so no path runs from it to an output.
 So a drop of ``m_axis_tready`` loses nothing, and a ready held high gives one beat every cycle.
 
 Ring node and register file
@@ -430,7 +431,7 @@ Timing budgets
      - insertion at most 3.5 ns, skew at most 0.6 ns
      -
 
-Every port is registered at the boundary, so no path runs from port to port.
+Every output comes straight from a flip-flop, and every input goes into flip-flops or their load enables, so no path runs from port to port.
 Setup is timed at ss_100C_1v60 and hold at ff_n40C_1v95, both with 5% OCV.
 Placement, clock tree and global route each carry a setup margin, measured against extracted sign-off and set at the 95th percentile of each stage's loss.
 

@@ -1,0 +1,72 @@
+Design review
+=============
+
+The architecture was reviewed once before design work, by readers who had only the requirements and the plan.
+Each finding below came with a failing case, and the architecture carries each fix.
+No requirement was eased.
+The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - First frame after power-up, a core reset or scan shift: merging adds into whatever the coverage macros hold, so on a netlist started from all ones every pixel of stripes 0 and 1 drains as 3.
+     - serious
+     - After every core reset the accumulator writes zeros into all four coverage macros (512 cycles). Render waits for the sweep, and ``STATUS`` bit 0 shows it.
+     - Gate-level runs of every bench run from all ones (sign-off check gatesim). ``core_reset``: a core reset in mid-render, then a full frame checked against the model.
+   * - R2
+     - A first synthesis of 4,500 cells an engine and 24,000 for the rest picks three engines as nearest 38,000, which offer at most 1500 words per 1000 cycles, below the limit of 1600.
+     - serious
+     - ``SPAN_ENGINES`` is chosen among 4, 5 and 6, nearest 38,000. The measured count is reported against 38,000.
+     - The first synthesis's count per unit (runs/), and ``FIGURE merge_words_per_kcycle`` of ``workload`` against its limit.
+   * - R3
+     - A 64-stripe frame with a trace from row 1010 to 1100 carries into bucket 64, which wraps to bucket 0, and in the next frame the same index links to itself. A stroke above the frame wraps to bucket 63, a shorter frame leaves a stale head, and word column 64 aliases to the next row.
+     - serious
+     - Setup clips rows to the frame and caps to 0 to 16383, dispatch carries nothing out of the last stripe, and all bucket heads are cleared when intake starts.
+     - ``edges``: strokes across all four edges of a frame of fewer than 64 stripes, then a second frame, checked against the model under the watchdog.
+   * - R4
+     - A ring write to die 5's offset lands in the cycle in which fetch reads it, and the rotation word follows a ring frame later, so segments are moved by a new offset with the old rotation.
+     - serious
+     - The register file stages the even word and writes the pair in two back-to-back cycles under fetch's grant, which fetch gives only between the reads of a pair.
+     - ``correction``: the correction of the die being streamed is rewritten, and every segment must match the whole old or the whole new pair.
+   * - R5
+     - A ring reset after the core has seen a request but before it takes the bundle writes reset values to an address nobody sent. A core reset just after the acknowledge, with the request still high, repeats the write after the reset.
+     - serious
+     - Bundle registers without reset that change only while request and acknowledge are low. The core acts only on a rising request seen after its own reset. The node sees the core's reset through a synchronizer and drops its request.
+     - ``ring_reset`` and ``core_reset``, each with a read-back and an access in the first cycle after the reset ends.
+   * - R6
+     - With no central channel, one clock trunk up an inner channel reaches the far corner over 3.34 mm, about 3.58 ns with the late derate.
+     - serious, by estimate
+     - A spine along the south channel to both inner vertical channels, with a trunk in each, so the farthest sink is about 2.6 mm away.
+     - The insertion and skew report on the first clock tree, in runs/.
+   * - R7
+     - Bank 0 on ``u_cov_0`` (north-east) and ``u_cov_2`` (south centre) puts its read faces 1.7 mm apart, and 221 to 307 signals must pass two 75 um channels.
+     - moderate
+     - Coverage as a 2 x 2 block in the east with buffers in rows and banks in columns, the buffer-0 row mirrored, list macros near the north edge, and no channel between SRAMs under 60 um.
+     - The first placement's congestion map and global-route overflow, with the layout picture, in runs/.
+   * - R8
+     - Reads issued before a registered ready falls have nowhere to go, and both words of a lost beat were already cleared.
+     - moderate
+     - An output FIFO of eight beats, deeper than the read loop, with reads issued only against room for every read in flight.
+     - ``stalls``: random and long drops of ``m_axis_tready``, every beat checked.
+   * - R9
+     - With the read pipeline, 512 beats take 515 cycles from the first read to the last beat, so the drain limit had no agreed window.
+     - moderate
+     - ``drain_cycles`` counts from the first accepted beat of a stripe to its last, inclusive, with ready held high.
+     - ``FIGURE drain_cycles`` of ``workload`` against its limit of 512.
+   * - R10
+     - A continuing stroke with a slope of 0.25 pixel a row needs a 25 x 14-bit product on entering each stripe, and a serial multiplier keeps narrow strokes near 1070 words per 1000 cycles.
+     - moderate
+     - An entry step in each engine with one multiplier shared by both edges, overlapped with the previous stroke through dispatch's prefetch.
+     - ``narrow``: many narrow strokes across several stripes, with ``FIGURE narrow_merge_words_per_kcycle``.
+   * - R11
+     - ``cells = 76000`` and sign-off's allowance of 1.5 times it let a 114,000-cell synthesis pass.
+     - moderate
+     - No change. The ceiling catches gross errors only, and the planned size is held by the sizing rule of R2.
+     - The README's cell row, from the synthesis that the sign-off run used.
