@@ -1,0 +1,153 @@
+# MODE
+# Sign-off names its mode (func or shift). The flow sets none, so it runs with scan_en and
+# test_mode free and gives the shift paths their hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# CORE CLOCK
+set core_period [expr {$mode eq "shift" ? 50.0 : 13.333}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# RING CLOCK
+set ring_period [expr {$mode eq "shift" ? 50.0 : 100.0}]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.4 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# TEST MODES
+if {$mode eq "func"} {
+    # Scan shift is off in functional operation.
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode ne "shift"} {
+    # The reset synchronizers are in use outside test.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Every flop takes its scan input while the chains shift.
+    set_case_analysis 1 [get_ports scan_en]
+    # Test mode bypasses the reset synchronizers, so the reset ports reach the flops directly.
+    set_case_analysis 1 [get_ports test_mode]
+    # The tester holds both resets released while it shifts.
+    set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*]}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their delays are derated by 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# SLEW LIMIT
+# The SRAMs' address and mask pins carry a 0.04 ns limit at the end of their tables, which no
+# driving cell meets. The flow reads views without it, and every net, these too, is held to the
+# 0.5 ns that the macros give their other inputs.
+set_max_transition 0.5 [current_design]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# SEGMENT STREAM
+set segment_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast}]
+set segment_outputs [get_ports s_axis_tready]
+set_input_delay {*}$core_outside -max 5.3 $segment_inputs
+set_input_delay {*}$core_outside -min 0.0 $segment_inputs
+set_output_delay {*}$core_outside -max 5.3 $segment_outputs
+set_output_delay {*}$core_outside -min 0.0 $segment_outputs
+
+# STRIPE STREAM
+set stripe_inputs [get_ports m_axis_tready]
+set stripe_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*]}]
+set_input_delay {*}$core_outside -max 6.7 $stripe_inputs
+set_input_delay {*}$core_outside -min 0.0 $stripe_inputs
+set_output_delay {*}$core_outside -max 6.7 $stripe_outputs
+set_output_delay {*}$core_outside -min 0.0 $stripe_outputs
+
+# REGISTER RING
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 45.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 45.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# STREAMS AND RING IN SHIFT
+if {$mode eq "shift"} {
+    # The tester holds the stream and ring inputs still while the chains shift.
+    set_case_analysis 0 [concat $segment_inputs $stripe_inputs $ring_inputs]
+    # Nothing outside reads the stream and ring outputs during shift, so they are not timed.
+    set_false_path -to [concat $segment_outputs $stripe_outputs $ring_outputs]
+}
+
+# SCAN PORTS
+# Chains 0 to 7 shift on clk and chain 8 on ring_clk. Scan ports take 40% of their clock's
+# period outside, which is 20 ns at the shift clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+set ring_scan_budget [expr {0.4 * $ring_period}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+if {$mode eq "func"} {
+    # The scan inputs sit still in functional operation.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+    # Once the chains are stitched, the scan outputs show their last flops, which nothing
+    # outside reads in functional operation, so they are not timed. Before that they are tied low.
+    set chain_ends {}
+    foreach cell [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells] {
+        if {[get_full_name $cell] ne ""} {
+            lappend chain_ends $cell
+        }
+    }
+    if {[llength $chain_ends]} {
+        set_false_path -to [get_ports {scan_out[*]}]
+    }
+}
+
+# SCAN ENABLE
+# The flow alone times it, on the core clock with the scan share. Its paths into the ring
+# domain then count as crossings.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+
+# RESETS
+# Both resets assert asynchronously and are released through two-stage synchronizers, and the
+# core reset also enters the ring domain through a synchronizer. Their wires are bounded to
+# one core period so that the release reaches every first stage within a cycle.
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay 13.333 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CLOCK DOMAIN CROSSINGS
+# Core and ring meet only at the register handshake. Request and acknowledge pass two-stage
+# synchronizers, and the request bundle and the read data are held stable from before the
+# request or acknowledge rises until it has been seen. Each way the wires are bounded to one
+# core period, well inside the two synchronizer cycles that the bundle is held, and there is
+# no hold check between clocks that never share an edge.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,26 @@
+# TECHNOLOGY SET-UP
+TECH        := $(BUILD)/tech
+KIT         := $(PDK_ROOT)/sky130A
+PLATFORM    := $(FLOW_HOME)/platforms/sky130hd
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LAYER_RC    := $(foreach rc,min nom max,$(TECH)/layer_rc_$(rc).tcl)
+TECH_FILES  := $(TECH)/tech.tcl $(LAYER_RC)
+
+.PHONY: tech
+
+tech: $(TECH_FILES)
+
+$(TECH)/views.done: flow/setup/sram_views.py
+	mkdir -p $(TECH)
+	python3 flow/setup/sram_views.py --kit $(KIT)/libs.ref/sky130_sram_macros --out $(TECH) $(SRAM_MACROS)
+	touch $@
+
+$(TECH)/tech.tcl: flow/setup/tech.py $(TECH)/views.done
+	python3 flow/setup/tech.py --cell-lib $(KIT)/libs.ref/sky130_fd_sc_hd/lib \
+	    --tech-lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    --views $(TECH) --corners $(CORNERS) --macros $(SRAM_MACROS) --out $@
+
+$(LAYER_RC) &: flow/setup/layer_rc.py
+	python3 flow/setup/layer_rc.py --rules '$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.{rc}.calibre' \
+	    --tech-lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --out $(TECH)/layer_rc.tcl

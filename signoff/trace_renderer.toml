@@ -1,0 +1,89 @@
+include = "signoff/trace_renderer.limits.toml"
+design = "design.json"
+patience = 2                        # a die of about 3.5 mm2, most of it SRAM
+
+[files]
+synth = "build/synth/trace_renderer.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trace_renderer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trace_renderer.sdc"]
+
+# MACROS
+# Run-time copies of the kit's LEFs with a gate area on every input pin, so that antenna
+# repair protects the nets into the SRAMs.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tech/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit at the end of their tables, which no driving cell meets. The SDC holds every net, these too, to 0.5 ns, the limit that the macros give their other inputs."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring.u_core_up.*"]
+reason = "The ring node sees the raw core reset through its own two-stage synchronizer, so that it can refuse accesses while the core is in reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each reset asserts asynchronously and is released through its domain's two-stage reset synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req$*"]
+to = ["u_regs.u_req.*"]
+reason = "The four-phase request from the ring node enters the core through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack$*"]
+to = ["u_ring.u_ack.*"]
+reason = "The acknowledge from the register file enters the ring domain through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write*", "u_ring.req_addr*", "u_ring.req_wdata*"]
+reason = "The request bundle changes only while request and acknowledge are both low, and the core reads it only after the synchronized request has risen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata*"]
+reason = "The read data is loaded before the acknowledge rises and held while it is high, and the ring node reads it only after the synchronized acknowledge has risen."
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set before scan and held for the whole test, and held low in functional operation."
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "The segment stream's tkeep is not checked: the second beat of a segment is told by its place in the pair."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and stitched into chains after the first placement."
+
+# POWER
+[power]
+workload = "test=workload"
