@@ -220,8 +220,11 @@ An access that meets a reset of one side lands whole or not at all.
 - A ring reset during an access drops the frame. The core finishes the access that it has already seen, and its registers are kept.
 - A core reset before the core has seen the request gives status 0x02, and nothing lands.
 - A core reset after the core has carried out the access and before its acknowledge reaches the node gives status 0x02 too.
-  A register write is then cleared by the reset anyway. A correction write stays in the table, since the reset keeps corrections, so the host rewrites the corrections of any die it was writing when the core was reset.
-- After either reset ends, the first frame is served normally.
+  A register write is then cleared by the reset anyway. A correction write stays in the table, since the reset keeps corrections.
+- A core reset never splits the two table writes of a correction pair: once the even word is written, the odd word follows in the next cycle.
+- A core reset clears the staging register. A host that was between the two words of a pair when the core was reset sends both again, because the odd word alone would otherwise be written by itself.
+- The core ignores requests for 40 cycles after its reset ends. A frame that starts after the reset has ended raises its request later than that and is served normally, also in the first ring cycle after either reset ends.
+- After scan shift the correction table must be written again.
 
 Registers
 ---------
