@@ -1,15 +1,53 @@
 # TRACE RENDERER
 DESIGN := trace_renderer
 BUILD  := build
+CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all sim synth floorplan place cts route final views signoff ci clean
+.PHONY: all sim synth floorplan place cts route final views signoff signoff-record ci clean
 
 all: views
 
 include tools/tools.mk
--include tools/synth.mk
--include tools/sim.mk
--include flow/flow.mk
+include tools/synth.mk
+include tools/sim.mk
+include flow/flow.mk
+
+# SIGN-OFF
+# Every run of the sign-off command empties its own folder, so each one gets its own.
+signoff: views
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) scan_flush clock-report rc-correlation stage-margins
+
+signoff-record: views
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/$(DESIGN)
+
+# CI
+# Lock, design and bench checks with mutants, then the flow through global placement, the
+# equivalence of its netlist with the RTL, the early sign-off on the placed layout and the
+# floorplan and scan check. Each step is counted, and any failure fails the run.
+CI_STEPS := ci-bench ci-place ci-equiv ci-early ci-layout-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI $$step passed"; \
+	  else failed=$$((failed + 1)); echo "CI $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+
+ci-place: place
+
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(LAYOUT)/placed.v
+
+ci-early: place
+	signoff run $(CONFIG) --early $(LAYOUT)/place.def --out $(BUILD)/signoff_ci_early
+
+ci-layout-check: layout-check
 
 clean:
 	rm -rf $(BUILD)/*

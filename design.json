@@ -27,10 +27,22 @@
   "bench": {
     "top": "tb_trace_renderer",
     "files": ["tb/render_model.sv", "tb/tb_trace_renderer.sv"],
-    "inc": [],
+    "inc": ["tests/cases"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=edges",
+      "+test=correction",
+      "+test=ring_reset",
+      "+test=core_reset",
+      "+test=stalls",
+      "+test=narrow",
+      "+test=overflow",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/render_model.sv",
