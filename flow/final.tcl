@@ -1,0 +1,106 @@
+source $::env(DESIGN_CONFIG)
+
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+
+# The hand-off constraints drop set_driving_cell: a timing model written with it counts
+# the clock port's driver into every arc.
+proc write_model_constraints {path} {
+  global sdc_files
+  set output [open $path w]
+  foreach sdc $sdc_files {
+    set input [open $sdc]
+    foreach line [split [read $input] \n] {
+      if {![regexp {^\s*set_driving_cell} $line]} {
+        puts $output $line
+      }
+    }
+    close $input
+  }
+  close $output
+}
+
+# TIMING MODEL OF ONE CORNER
+if {$view_corner ne ""} {
+  foreach corner $corners {
+    if {$corner_name($corner) eq $view_corner} {
+      set model_corner $corner
+    }
+  }
+  read_db $layout_dir/final.odb
+  define_corners $model_corner
+  read_liberty -corner $model_corner $corner_lib($model_corner)
+  foreach lib $sram_libs {
+    read_liberty -corner $model_corner $lib
+  }
+  set ::clock_tree_built 1
+  write_model_constraints $layout_dir/model_$view_corner.sdc
+  read_sdc $layout_dir/model_$view_corner.sdc
+  set_propagated_clock [all_clocks]
+  read_spef -corner $model_corner $layout_dir/${design}_$view_corner.spef
+  write_timing_model -corner $model_corner -library_name ${design}_$view_corner \
+    $layout_dir/${design}_$view_corner.lib
+  exit 0
+}
+
+open_stage drt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# PARASITICS
+# Each corner is extracted with its own rules and read back for the reports.
+foreach corner $corners {
+  extract_parasitics -ext_model_file $corner_rcx($corner)
+  write_spef $layout_dir/${design}_$corner_name($corner).spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/${design}_$corner_name($corner).spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPORTS
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_antennas -report_file $layout_dir/final_antennas.rpt
+source scripts/clock_report.tcl
+source scripts/endpoint_slack.tcl
+write_endpoint_slack $layout_dir/final_slack.tsv
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net -error_file $layout_dir/final_grid_$net.rpt
+}
+
+# STATIC IR DROP
+# Each SRAM draws the 6 mW that the budget assumes, the cells their estimated power, and
+# the met5 straps, the block's pins, feed the grid.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+  }
+}
+foreach net [list $power_net $ground_net] {
+  log_begin $layout_dir/final_ir_$net.log
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file $layout_dir/final_ir_$net.csv
+  log_end
+  set channel [open $layout_dir/final_ir_$net.log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {Percentage drop\s*:\s*([\d.eE+-]+)} $text -> drop]} {
+    error "no IR drop figure for $net"
+  }
+  puts [format "FINAL IR drop on %s %.2f%% (limit %.1f%%) %s" $net $drop $ir_drop_limit \
+    [expr {$drop <= $ir_drop_limit ? "PASS" : "FAIL"}]]
+}
+
+# HAND-OFF
+set physical_cells [concat $fill_cells $tap_cell $decap_cells]
+write_verilog -remove_cells $physical_cells $layout_dir/final.v
+write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
+save_stage final
+write_sdc $layout_dir/$design.sdc

@@ -1,0 +1,101 @@
+# LAYOUT
+# Each stage reads the database that the stage before it saved and writes its own. A stage
+# is redone when the content of one of its inputs changes: the .inputs file of a stage holds
+# their checksums and is rewritten only when these differ.
+LAYOUT        := $(BUILD)/layout
+LAYOUT_CONFIG := flow/$(DESIGN)/config.tcl
+LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
+LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(wildcard $(TECH)/lef/*.lef $(TECH)/lib/*.lib)
+LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
+LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
+                 SDC_FILES="$(LAYOUT_SDC)" PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: grt views picture layout-check clock-report rc-correlation stage-margins layout-force
+
+floorplan: $(LAYOUT)/floorplan.odb
+place: $(LAYOUT)/place.odb
+cts: $(LAYOUT)/cts.odb
+grt: $(LAYOUT)/grt.odb
+route: $(LAYOUT)/drt.odb
+final: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
+views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
+
+# STAGE INPUTS
+$(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(NETLIST)
+$(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT)/floorplan.odb
+$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl scripts/clock_report.tcl $(LAYOUT)/place.odb
+$(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/endpoint_slack.tcl $(LAYOUT)/cts.odb
+$(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb
+$(LAYOUT)/final.inputs: $(LAYOUT_COMMON) flow/final.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
+    $(LAYOUT)/drt.odb
+
+$(LAYOUT)/%.inputs: layout-force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out layout-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+layout-force:
+
+# STAGES
+# A stage that fails keeps its database under another name for a look, and make stops.
+define layout_stage
+	$(LAYOUT_ENV) $(2) $(PNR_RUN) $(3) > $(LAYOUT)/$(1).log 2>&1 \
+	    || { tail -30 $(LAYOUT)/$(1).log; mv -f $(LAYOUT)/$(1).odb $(LAYOUT)/$(1).failed.odb 2>/dev/null; exit 1; }
+	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
+endef
+
+$(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.inputs
+	$(call layout_stage,floorplan,,flow/floorplan.tcl)
+
+$(LAYOUT)/place.odb: $(LAYOUT)/place.inputs
+	$(call layout_stage,place,,flow/place.tcl)
+
+$(LAYOUT)/cts.odb: $(LAYOUT)/cts.inputs
+	$(call layout_stage,cts,,flow/cts.tcl)
+
+$(LAYOUT)/grt.odb: $(LAYOUT)/grt.inputs
+	$(call layout_stage,grt,ROUTE_STAGE=grt,flow/route.tcl)
+
+$(LAYOUT)/drt.odb: $(LAYOUT)/drt.inputs
+	$(call layout_stage,drt,ROUTE_STAGE=drt,flow/route.tcl)
+
+$(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
+	$(call layout_stage,final,,flow/final.tcl)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, with that corner alone.
+$(LAYOUT)/$(DESIGN)_%.lib: $(LAYOUT)/final.odb
+	$(call layout_stage,model_$*,VIEW_CORNER=$*,flow/final.tcl)
+
+# Cells and SRAMs come in from the kit's GDS, and pin shapes are copied from datatype 16
+# to 20 so that wires of the chip meet them.
+$(LAYOUT)/final.gds: $(LAYOUT)/final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT)/final.def -rd output=$@ \
+	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	    -rd lefs="$(shell sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH)/tech.tcl | tr -d '{}')" \
+	    -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*_32x*.gds)" \
+	    > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+	tail -3 $(LAYOUT)/gds.log
+
+# REPORTS
+LAYOUT_PICTURE_DEF ?= $(lastword $(wildcard $(addprefix $(LAYOUT)/,floorplan.def place.def cts.def grt.def drt.def final.def)))
+
+picture:
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT_PICTURE_DEF) IMAGE_FILE=$(LAYOUT)/$(DESIGN).png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LAYOUT)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+	@echo "picture of $(LAYOUT_PICTURE_DEF): $(LAYOUT)/$(DESIGN).png"
+
+layout-check: $(LAYOUT)/place.odb
+	$(LAYOUT_ENV) STAGE=place $(PNR_RUN) scripts/floorplan_check.tcl
+
+clock-report: $(LAYOUT)/cts.odb
+	$(LAYOUT_ENV) STAGE=$(or $(CLOCK_STAGE),cts) $(PNR_RUN) scripts/clock_report.tcl
+
+rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/final.odb
+	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/grt_slack.tsv --extracted $(LAYOUT)/final_slack.tsv
+
+stage-margins: $(LAYOUT)/final.odb
+	python3 scripts/stage_margins.py --extracted $(LAYOUT)/final_slack.tsv \
+	    $(foreach stage,place cts grt,--stage $(stage)=$(LAYOUT)/$(stage)_slack.tsv)

@@ -1,0 +1,196 @@
+# PATHS
+set design trace_renderer
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set tech_dir [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/trace_renderer.v"}]
+set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : [lsort [glob -nocomplain constraints/*.sdc]]}]
+set scan_enabled [expr {[info exists ::env(SCAN)] ? $::env(SCAN) : 1}]
+
+set cell_gds $::env(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+set sram_gds_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# TECHNOLOGY
+# The technology set-up gives the views, the libraries by corner, the cell lists and the
+# layer ranges (tech_lef, cell_lef, sram_lefs, lib_slow, lib_fast, sram_libs, dont_use,
+# cts_buffers, hold_buffers, tap_cell, tie_low_cell, antenna_diode, fill_cells, ...).
+source $tech_dir/tech.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at both. The SRAMs have a typical view
+# only, so both corners read it and the constraints derate it.
+set corners {slow fast}
+set corner_lib(slow) $lib_slow
+set corner_lib(fast) $lib_fast
+set corner_name(slow) $corner_slow
+set corner_name(fast) $corner_fast
+set corner_layer_rc(slow) $tech_dir/layer_rc_max.tcl
+set corner_layer_rc(fast) $tech_dir/layer_rc_min.tcl
+set corner_rcx(slow) $rcx_dir/rules.openrcx.sky130A.max.calibre
+set corner_rcx(fast) $rcx_dir/rules.openrcx.sky130A.min.calibre
+set tie_cell [lindex $tie_low_cell 0]
+
+# FLOORPLAN
+# The core is sized from the netlist so that standard cells, scan flops and taps fill
+# 45% of the area left outside the macros at the first placement.
+set core_aspect 1.6
+set core_utilization 0.45
+set core_margin 5.0                 ;# die edge to core edge, room for the signal pins
+
+# Gaps between the outer macros and the core edge. Every face of the SRAMs has pins, so
+# none can sit flush: each gap holds at least six rows, which get taps (a row piece under
+# 14 um gets none), the tie cells of unused port pins and the routes to the outer face.
+set north_gap 17.5                  ;# port 1 of the list macros, tied off
+set west_gap 20.0                   ;# port 0 controls of column 1, segment pins
+set east_gap 20.0                   ;# port 1 address of column 3, stripe pins
+
+# The south channel carries the clock spine from the south-centre pin and the write side
+# of coverage buffer 1. Its own cells are few, so it stays narrow.
+set south_channel 55.0
+
+# Channels 1-2 and 2-3 share the height that is left. Channel 1-2 holds fetch, setup,
+# sorter and dispatch with the port-0 pins of all three list macros and the write side of
+# buffer 0, channel 2-3 the engines, bank pipelines, drain and registers with the read
+# ports of all four coverage macros, so they get equal shares.
+set channel_12_share 0.5
+
+# The two vertical channels share the width left by the columns and the side gaps equally.
+set min_sram_channel 60.0           ;# below this the channels between SRAMs overflowed
+
+# A top edge about 0.8 um above a multiple of 6.9 um (the global-route tile) routed, and
+# 2.5 or 3.6 um above overflowed, so every SRAM top edge is moved onto that offset.
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+
+# Orientation of each macro, by instance. Port 0 lies on the south and west faces of the
+# unrotated macro and port 1 on the north and east faces.
+set macro_slot(u_seglist_0) {1 1 R0}   ;# row column orientation: port 0 faces the sorter
+set macro_slot(u_seglist_1) {1 2 R0}
+set macro_slot(u_seglist_2) {1 3 R0}
+set macro_slot(u_corr)      {2 1 R0}   ;# read port north to fetch, write port south to registers
+set macro_slot(u_cov_0)     {2 2 MX}   ;# buffer 0: read port faces channel 2-3
+set macro_slot(u_cov_1)     {2 3 MX}
+set macro_slot(u_link)      {3 1 MX}   ;# port 0 faces channel 2-3
+set macro_slot(u_cov_2)     {3 2 R0}   ;# buffer 1: read port faces channel 2-3
+set macro_slot(u_cov_3)     {3 3 R0}
+
+# Cells keep 4 um from the macro edges so that the pins on every face stay reachable.
+set macro_halo 4.0
+
+# Soft blockages where the channels cross keep logic out of the mouths, where the
+# routes between channels turn. They must be soft because the taps stand under them.
+
+# Pins: segment stream at the west end of channel 1-2, stripe stream at the east end of
+# channel 2-3, and ring, clock, reset and test pins along the south edge.
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_mouth_extension 25.0        ;# pins may spread this far past a channel mouth
+
+# POWER GRID
+# Cell supplies are VPWR and VGND. The met5 straps cross the whole core, macros included,
+# and are the supply pins of the block. The met4 straps run in pairs wherever no macro is,
+# on a pitch that is fitted to put a pair into each side gap.
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_width 1.6
+set met4_spacing 1.7
+set met4_pitch_target 54.0
+set met5_width 1.6
+set met5_pitch 27.2                 ;# 8 met5 tracks, 10 rows: every channel gets both nets
+set met5_offset 13.6
+set sram_power 0.006                ;# watts each, the budget's figure
+set ir_drop_limit 2.0               ;# percent of the supply on each rail
+
+# PLACEMENT
+# The placer is held to 40% in the horizontal channels, where global routing overflowed at
+# the full density (29,900 against 18,600 gcell edges), so the vertical channels fill more.
+set place_density 0.55
+set horizontal_channel_density 40
+set place_setup_margin 0.0
+set tie_separation 2.0
+
+# CLOCK TREE
+# Options of the router's own tree builder come from the tool settings.
+set cts_tool_args [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
+set clock_port clk
+
+# Clock inverters join the tree's buffers: an inverter stage is about half a buffer stage,
+# and with buffers alone the first tree reached 4.3 ns of insertion against 3.0 ns with both.
+set clock_tree_cells [concat $cts_buffers sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 \
+  sky130_fd_sc_hd__clkinv_16]
+set clock_insertion_limit 3.5
+set clock_skew_limit 0.6
+set cts_setup_margin 0.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+# Global overflow is recorded, not a stop: the first layout with 18,600 gcell edges over
+# capacity routed in detail without a violation, so the detailed route judges.
+set layer_adjustment(met1) 0.45
+set layer_adjustment(met2) 0.35
+set layer_adjustment(met3) 0.1
+set layer_adjustment(met4) 0.1
+set grt_setup_margin 0.0
+set grt_slew_margin 20              ;# percent kept for the wires that extraction adds
+set grt_cap_margin 20
+set antenna_ratio_margin 30
+set antenna_iterations 5
+
+# DETAILED ROUTE
+set droute_end_iteration 64
+
+# SESSION
+# Every stage reads the kit and macro views, or a saved database, and then the libraries
+# of both corners.
+proc read_views {} {
+  global tech_lef cell_lef sram_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $sram_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_libraries {} {
+  global corners corner_lib sram_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $corner_lib($corner)
+    foreach lib $sram_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Layer RC of each corner for estimates, and the cells that no step may use.
+proc read_tech_settings {} {
+  global corners corner_layer_rc dont_use
+  foreach corner $corners {
+    set ::layer_rc_corner $corner
+    source $corner_layer_rc($corner)
+  }
+  unset ::layer_rc_corner
+  set_dont_use $dont_use
+}
+
+proc read_constraints {} {
+  global sdc_files
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+}
+
+proc open_stage {stage} {
+  global layout_dir
+  read_db $layout_dir/$stage.odb
+  read_libraries
+  read_tech_settings
+}
+
+proc save_stage {stage} {
+  global layout_dir
+  write_db $layout_dir/$stage.odb
+  write_def $layout_dir/$stage.def
+  write_sdc $layout_dir/$stage.sdc
+}
