@@ -973,6 +973,7 @@ module tb_trace_renderer;
       logic [95:0] segments[$];
       logic [31:0] words;
       logic [31:0] cycles;
+      longint      rate;
       longint      x0;
       longint      y0;
       longint      dx;
@@ -995,8 +996,10 @@ module tb_trace_renderer;
       ring_read(REG_MERGED_WORDS, words);
       ring_read(REG_MERGE_CYCLES, cycles);
       if (words !== 32'(merged_expected)) fail($sformatf("MERGED_WORDS reads %0d, the model merges %0d spans", words, merged_expected));
-      if (cycles == 0) fail("MERGE_CYCLES reads 0 after the narrow strokes");
-      else $display("FIGURE narrow_merge_words_per_kcycle %0d", (1000 * longint'(words)) / longint'(cycles));
+      rate = (cycles == 0) ? 0 : (1000 * longint'(words)) / longint'(cycles);
+      $display("FIGURE narrow_merge_words_per_kcycle %0d", rate);
+      // Three engines merge at most 1500 words in 1000 cycles, so a higher rate shows that every engine works.
+      if (rate <= 1500) fail($sformatf("narrow strokes merge %0d words in 1000 cycles, no more than three engines give", rate));
       check_counters();
     endtask
 
