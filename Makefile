@@ -2,6 +2,7 @@
 DESIGN := trace_renderer
 BUILD  := build
 CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all sim synth floorplan place cts route final views signoff signoff-record ci clean
 
@@ -37,7 +38,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
 
 ci-place: place
 
@@ -45,7 +46,7 @@ ci-equiv: place
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(LAYOUT)/placed.v
 
 ci-early: place
-	signoff run $(CONFIG) --early $(LAYOUT)/place.def --out $(BUILD)/signoff_ci_early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(LAYOUT)/place.def --out $(BUILD)/signoff_ci_early
 
 ci-layout-check: layout-check
 

@@ -141,6 +141,13 @@ set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 13.333 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# The flow gives each reset an arrival on its own clock, so that the core reset's path into
+# the ring domain's synchronizer counts as a bounded crossing and not as an untimed endpoint.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+    set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+}
+
 # CLOCK DOMAIN CROSSINGS
 # Core and ring meet only at the register handshake. Request and acknowledge pass two-stage
 # synchronizers, and the request bundle and the read data are held stable from before the

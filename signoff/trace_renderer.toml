@@ -2,10 +2,13 @@ include = "signoff/trace_renderer.limits.toml"
 design = "design.json"
 patience = 2                        # a die of about 3.5 mm2, most of it SRAM
 
+[vars]
+layout = "build/layout"             # -D layout=FOLDER judges another layout run
+
 [files]
 synth = "build/synth/trace_renderer.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
