@@ -1,5 +1,3 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
-# Run on a saved stage (STAGE, default place); every fault is printed and the exit code is 1.
 source $::env(DESIGN_CONFIG)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_db $layout_dir/$stage.odb
@@ -235,7 +233,7 @@ proc next_scan_flop {net depth} {
     if {[[$term getMTerm] getName] eq "SCD"} {
       return $inst
     }
-    if {$depth < 4 && [regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {$depth < 32 && [regexp {__(buf|bufbuf|clkbuf|inv|dlygate\w*|dlymetal\w*)_} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [next_scan_flop [$output getNet] [expr {$depth + 1}]]
