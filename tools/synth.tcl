@@ -22,8 +22,9 @@ set_keep_hierarchy -all -across
 # DESIGN
 read_rtl -top trace_renderer {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/trace_renderer.sdc
-# Synthesis aims 5% beyond the layout's late derate, to leave room for placement and wires.
-set_timing_derate -late 1.10
+# Synthesis aims 30% beyond the layout's late derate. At 10% the divider steps of stroke setup met
+# in synthesis and missed by 1.0 ns once placed and extracted.
+set_timing_derate -late 1.30
 
 # CLOCK GATES
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
