@@ -4,37 +4,35 @@ open_stage place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# CLOCK WIRE ESTIMATE
+# The tree is sized on layer capacitance raised by the clock factor, because the extracted
+# clock nets of the first routed trees carried twice the load that the placement estimate
+# gave them (root 0.18 against 0.09 pF, a gate's first buffer 0.35 against 0.17 pF). The
+# estimate prices trunks by their routing layers and not by the set-up's clock wire values,
+# so the layer values themselves are raised while the tree is built.
+foreach corner $corners {
+  set channel [open $corner_layer_rc($corner)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc \S+ -layer (met[1-4]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $clock_estimate_factor}]
+    }
+  }
+  close $channel
+}
+
 # CLOCK TREE
-# Skew is bounded by the router's own option, which the tool settings pass in. Clock
-# buffers are barred from data paths, so they are freed for the tree alone.
+# The upper tree routes on met3 and met4, and the leaf nets at the registers take the signal
+# layers. The trunk keeps single width: double width and spacing cost 0.25 ns of insertion at
+# extraction and counted for nothing in the estimates.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 unset_dont_use $clock_tree_cells
-clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $cts_root_buffer \
-  -apply_ndr none {*}$cts_tool_args
+clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $cts_root_buffer -apply_ndr none \
+  -max_skew $clock_tree_skew -max_sink_slew $clock_sink_slew
 repair_clock_nets
 set_dont_use $clock_tree_cells
 global_connect
-
-# Trunk nets, which drive only cells of the tree, get double width and spacing.
-create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-set trunk_count 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set trunk 1
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ni $clock_tree_cells} {
-      set trunk 0
-      break
-    }
-  }
-  if {$trunk} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_count
-  }
-}
-puts "CTS trunk nets with double width and spacing: $trunk_count"
+read_tech_settings
 
 # TIMING BEHIND THE TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
@@ -44,6 +42,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source scripts/clock_report.tcl
 
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin

@@ -25,12 +25,14 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {$scan_enabled && [regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> base]} {
-    set twin [$db findMaster sky130_fd_sc_hd__s$base]
-    if {$twin ne "NULL"} {
-      set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-      set scan_area [expr {$scan_area + $twin_area - $area}]
+  if {$scan_enabled && [regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> base size]
+      && [dict exists $scan_twins $base]} {
+    set twin [$db findMaster [dict get $scan_twins $base]_$size]
+    if {$twin eq "NULL"} {
+      set twin [$db findMaster [dict get $scan_twins $base]_1]
     }
+    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    set scan_area [expr {$scan_area + $twin_area - $area}]
   }
 }
 
@@ -198,9 +200,10 @@ set east_high [expr {$channel_23_high + $pin_mouth_extension}]
 set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$east_low-$east_high
 
-# The ring node and register file sit at the west end of channel 2-3.
-set ring_high [expr {$vertical_1_high}]
-set_io_pin_constraint -pin_names [concat [port_names ring_*]] -region bottom:$core_x0-$ring_high
+# The ring node and register file sit at the west end of channel 2-3, so the ring pins
+# stand under the first vertical channel: below the link macro their wires had only the
+# west gap, which failed detailed routing.
+set_io_pin_constraint -pin_names [port_names ring_*] -region bottom:$vertical_1_low-$vertical_1_high
 set_io_pin_constraint -pin_names [concat [port_names rst_n] [port_names scan_*] [port_names test_mode]] \
   -region bottom:*
 

@@ -8,16 +8,17 @@ LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(wildcard $(TECH)/lef/*.lef $(TECH)/lib/*.lib)
 LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
-                 SDC_FILES="$(LAYOUT_SDC)" PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+                 SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: grt views picture layout-check clock-report rc-correlation stage-margins layout-force
+.PHONY: grt eco views picture layout-check clock-report rc-correlation stage-margins layout-force
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place.odb
 cts: $(LAYOUT)/cts.odb
 grt: $(LAYOUT)/grt.odb
 route: $(LAYOUT)/drt.odb
+eco: $(LAYOUT)/eco.odb
 final: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 
@@ -25,10 +26,12 @@ views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 $(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(NETLIST)
 $(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT)/floorplan.odb
 $(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl scripts/clock_report.tcl $(LAYOUT)/place.odb
-$(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/endpoint_slack.tcl $(LAYOUT)/cts.odb
+$(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
+    $(LAYOUT)/cts.odb
 $(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb
+$(LAYOUT)/eco.inputs: $(LAYOUT_COMMON) flow/eco.tcl $(PNR_HOOKS) $(LAYOUT)/drt.odb
 $(LAYOUT)/final.inputs: $(LAYOUT_COMMON) flow/final.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
-    $(LAYOUT)/drt.odb
+    $(LAYOUT)/eco.odb
 
 $(LAYOUT)/%.inputs: layout-force
 	@mkdir -p $(@D)
@@ -42,7 +45,7 @@ layout-force:
 define layout_stage
 	$(LAYOUT_ENV) $(2) $(PNR_RUN) $(3) > $(LAYOUT)/$(1).log 2>&1 \
 	    || { tail -30 $(LAYOUT)/$(1).log; mv -f $(LAYOUT)/$(1).odb $(LAYOUT)/$(1).failed.odb 2>/dev/null; exit 1; }
-	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
+	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^ECO\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
 endef
 
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.inputs
@@ -59,6 +62,10 @@ $(LAYOUT)/grt.odb: $(LAYOUT)/grt.inputs
 
 $(LAYOUT)/drt.odb: $(LAYOUT)/drt.inputs
 	$(call layout_stage,drt,ROUTE_STAGE=drt,flow/route.tcl)
+
+# The routed block is repaired once more on its own extracted wires before it is finished.
+$(LAYOUT)/eco.odb: $(LAYOUT)/eco.inputs
+	$(call layout_stage,eco,,flow/eco.tcl)
 
 $(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
 	$(call layout_stage,final,,flow/final.tcl)

@@ -36,6 +36,15 @@ foreach {y0 y1} $channels {
   }
 }
 
+# The side gaps beside the outer columns carry the wires to the macros' outer faces, and
+# detailed routing failed there once cells filled them, so they are capped too.
+set gap_low $edge(u_cov_2,yMin)
+set gap_high $edge(u_seglist_0,yMax)
+foreach {x0 x1} [list [lindex $columns 0] $edge(u_seglist_0,xMin) $edge(u_seglist_2,xMax) [lindex $columns end]] {
+  lappend channel_blockages [create_blockage -region [list $x0 $gap_low $x1 $gap_high] \
+    -max_density $side_gap_density]
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
@@ -48,6 +57,10 @@ if {$scan_enabled} {
   set ::scan_chain_report $layout_dir/scan_chains.tsv
   source flow/scan_stitch.tcl
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin.
+buffer_ports -inputs -outputs
 
 # TIES, LIMITS AND SETUP
 repair_tie_fanout -separation $tie_separation

@@ -15,6 +15,7 @@ proc count_markers {path pattern} {
 # GLOBAL ROUTE
 if {$route_stage eq "grt"} {
   open_stage cts
+  read_layer_rc
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
@@ -53,6 +54,7 @@ if {$route_stage eq "grt"} {
   report_worst_slack -min
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  source scripts/clock_report.tcl
   source scripts/endpoint_slack.tcl
   write_endpoint_slack $layout_dir/grt_slack.tsv
   puts "ROUTE global overflow on [count_markers $layout_dir/grt_congestion.rpt {violation type}] gcell edges"
@@ -62,9 +64,21 @@ if {$route_stage eq "grt"} {
 # DETAILED ROUTE
 if {$route_stage eq "drt"} {
   open_stage grt
+  read_layer_rc
   set_routing_layers -signal $signal_layers -clock $clock_layers
   read_guides $layout_dir/grt.guide
   detailed_route -output_drc $layout_dir/drt_violations.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+  # Antennas that the detailed routes break get diodes or bridges, and the route goes on.
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    check_antennas -report_file $layout_dir/drt_antennas.rpt
+    if {![count_markers $layout_dir/drt_antennas.rpt {\S}]} {
+      break
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    global_connect
+    detailed_route -output_drc $layout_dir/drt_violations.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  }
   check_antennas -report_file $layout_dir/drt_antennas.rpt
   save_stage drt
 

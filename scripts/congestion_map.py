@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the global router's congestion report over the macro outlines as a PNG."""
-
 import argparse
 import re
 import struct

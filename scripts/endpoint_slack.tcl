@@ -1,5 +1,4 @@
-# Setup slack of every constrained endpoint at the slow corner, one line each, for the
-# layer-RC correlation and the stage-margin reports.
+# Setup slack of every constrained endpoint at the slow corner, one line each.
 proc write_endpoint_slack {path} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -sort_by_slack -corner slow]

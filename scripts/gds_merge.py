@@ -1,7 +1,3 @@
-# Streams the final DEF to GDS with KLayout, taking the standard cells and SRAMs from their
-# own GDS, and copies every pin shape from datatype 16 to 20.
-# Run as: klayout -zz -r scripts/gds_merge.py -rd def_file=... -rd output=... -rd tech=LYT
-#         -rd lefs="..." -rd gds="..."
 import os
 
 import pya
@@ -40,6 +36,7 @@ if missing:
     raise RuntimeError(f"no GDS for {len(missing)} cells, such as {missing[:5]}")
 
 # PIN SHAPES
+# Pin shapes are drawn on datatype 20 too, or the chip's wires can stop short of them.
 copied = 0
 for layer_index in list(layout.layer_indexes()):
     info = layout.get_info(layer_index)

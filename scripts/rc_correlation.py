@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the global-route slack of the worst setup endpoints to their extracted slack."""
-
 import argparse
 import sys
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Slack that each stage loses against extracted sign-off, and the setup margin it needs."""
-
 import argparse
 import re
 import sys
@@ -48,11 +46,18 @@ def main():
             failed = True
             continue
         p95 = percentile(losses, 0.95)
-        key = {"place": "place", "cts": "cts", "grt": "grt"}.get(name, name)
-        margin = float(settings.get(key, "nan"))
+        margin = float(settings.get(name, "nan"))
         verdict = "ok" if margin >= p95 else f"raise to {max(0.0, p95):.2f}"
         failed |= not margin >= p95
         print(f"{name:8} {len(losses):9d} {sum(losses) / len(losses):9.3f} {p95:9.3f} {margin:7.2f}  {verdict}")
+        kinds = {}
+        for endpoint in critical:
+            if endpoint in stage:
+                kind = endpoint.rsplit("/", 1)[-1] if "/" in endpoint else "port"
+                kinds.setdefault(kind, []).append(stage[endpoint] - extracted[endpoint])
+        for kind, values in sorted(kinds.items(), key=lambda item: -len(item[1])):
+            print(f"{'':8} {len(values):9d} {sum(values) / len(values):9.3f} {percentile(values, 0.95):9.3f}"
+                  f" {'':7}  at {kind} pins")
     print("STAGE MARGINS FAIL" if failed else "STAGE MARGINS PASS")
     return 1 if failed else 0
 

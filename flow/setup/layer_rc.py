@@ -21,6 +21,14 @@ FIT = {
     "met5": (1.0, 1.0),
 }
 
+# Clock wires are priced as the mix of layers that a routed tree of this block used: leaf
+# nets on met1 and met2, the upper tree on met3 and met4. Its extracted clock nets (126 mm,
+# max rules) carried 1.57 times the capacitance of that mix, because a clock wire runs
+# between neighbours on both sides, and 1.3 times its resistance, from the vias of the short
+# leaf branches. The layer values alone sized the tree on half its extracted load.
+CLOCK_SHARE = {"met1": 0.20, "met2": 0.26, "met3": 0.30, "met4": 0.24}
+CLOCK_FIT = (1.57, 1.3)
+
 
 def tables(path):
     found = {}
@@ -95,7 +103,10 @@ def main():
         for name, ohms in CUTS.items():
             lines.append(f"set_layer_rc {{*}}$corner_words -via {name} -resistance {ohms / 1000:.6g}")
         lines.append("set_wire_rc {*}$corner_words -signal -layers {met2 met3}")
-        lines.append("set_wire_rc {*}$corner_words -clock -layers {met3 met4}")
+        clock_resistance = sum(values[name][0] * share for name, share in CLOCK_SHARE.items()) * CLOCK_FIT[1]
+        clock_capacitance = sum(values[name][1] * share for name, share in CLOCK_SHARE.items()) * CLOCK_FIT[0]
+        lines.append(f"set_wire_rc {{*}}$corner_words -clock "
+                     f"-resistance {clock_resistance:.6g} -capacitance {clock_capacitance:.6g}")
         (out.parent / f"{out.stem}_{rc}{out.suffix}").write_text("\n".join(lines) + "\n")
 
 

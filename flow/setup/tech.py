@@ -31,7 +31,9 @@ DONT_USE = [
 # SCAN CELLS, SWAPPED IN AFTER THE FLOORPLAN
 SCAN_ONLY = ["sdf*", "sedf*"]
 
-CTS_BUFFERS = ["clkbuf_4", "clkbuf_8", "clkbuf_16"]
+# Clock inverters join the buffers: an inverter stage is about half a buffer stage, and a
+# tree of buffers alone reached 4.3 ns of insertion against 3.0 ns with both.
+CTS_BUFFERS = ["clkbuf_4", "clkbuf_8", "clkbuf_16", "clkinv_4", "clkinv_8", "clkinv_16"]
 CTS_ROOT_BUFFER = "clkbuf_16"
 HOLD_BUFFERS = ["dlygate4sd1_1", "dlygate4sd2_1", "dlygate4sd3_1", "buf_1", "buf_2"]
 TAP_CELL = "tapvpwrvgnd_1"

@@ -6,8 +6,6 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth
 set sdc_files [expr {[info exists ::env(SDC_FILES)] ? $::env(SDC_FILES) : [lsort [glob -nocomplain constraints/*.sdc]]}]
 set scan_enabled [expr {[info exists ::env(SCAN)] ? $::env(SCAN) : 1}]
 
-set cell_gds $::env(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
-set sram_gds_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # TECHNOLOGY
@@ -44,8 +42,8 @@ set north_gap 17.5                  ;# port 1 of the list macros, tied off
 set west_gap 20.0                   ;# port 0 controls of column 1, segment pins
 set east_gap 20.0                   ;# port 1 address of column 3, stripe pins
 
-# The south channel carries the clock spine from the south-centre pin and the write side
-# of coverage buffer 1. Its own cells are few, so it stays narrow.
+# The south channel carries the clock from the south-centre pin, the ring and test pins
+# and the write side of coverage buffer 1. Its own cells are few, so it stays narrow.
 set south_channel 55.0
 
 # Channels 1-2 and 2-3 share the height that is left. Channel 1-2 holds fetch, setup,
@@ -77,9 +75,6 @@ set macro_slot(u_cov_3)     {3 3 R0}
 # Cells keep 4 um from the macro edges so that the pins on every face stay reachable.
 set macro_halo 4.0
 
-# Soft blockages where the channels cross keep logic out of the mouths, where the
-# routes between channels turn. They must be soft because the taps stand under them.
-
 # Pins: segment stream at the west end of channel 1-2, stripe stream at the east end of
 # channel 2-3, and ring, clock, reset and test pins along the south edge.
 set pin_hor_layer met3
@@ -107,22 +102,32 @@ set ir_drop_limit 2.0               ;# percent of the supply on each rail
 # the full density (29,900 against 18,600 gcell edges), so the vertical channels fill more.
 set place_density 0.55
 set horizontal_channel_density 40
+set side_gap_density 15             ;# the side gaps beside the macros are routing space
+# Setup margins follow the slack that each stage's endpoints lost by extraction (stage-margins
+# report, 95th percentile): place 2.58, clock tree 2.29 and global route 0.85 ns. Repair to
+# the global-route figure alone doubled the overflow (14,822 gcell edges against 8,120) and
+# detailed routing did not converge, so no stage keeps a margin for now, and setup is closed
+# by the ECO stage on extracted wires.
 set place_setup_margin 0.0
 set tie_separation 2.0
 
 # CLOCK TREE
-# Options of the router's own tree builder come from the tool settings.
-set cts_tool_args [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
+# The builder keeps 0.2 ns of the 0.6 ns skew limit for routing. Register clock pins are held
+# to 0.2 ns of slew at the slow corner. A bound of 0.15 ns added leaf buffers in the crowded
+# channels, and detailed routing then diverged (47,000 and 75,000 violations in the first
+# two rounds).
 set clock_port clk
-
-# Clock inverters join the tree's buffers: an inverter stage is about half a buffer stage,
-# and with buffers alone the first tree reached 4.3 ns of insertion against 3.0 ns with both.
-set clock_tree_cells [concat $cts_buffers sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 \
-  sky130_fd_sc_hd__clkinv_16]
+set clock_tree_cells $cts_buffers
+set clock_tree_skew 0.4
+set clock_sink_slew 0.2
+set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
 set cts_setup_margin 0.0
-set hold_margin 0.1
+# Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
+# too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
+# slack after global route.
+set hold_margin 0.15
 
 # GLOBAL ROUTE
 # Global overflow is recorded, not a stop: the first layout with 18,600 gcell edges over
@@ -132,6 +137,9 @@ set layer_adjustment(met2) 0.35
 set layer_adjustment(met3) 0.1
 set layer_adjustment(met4) 0.1
 set grt_setup_margin 0.0
+# Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
+# Keeping 40% in hand here took 13,900 buffers for 17,600 nets, so these are left to the ECO
+# stage, which repairs on extracted wires.
 set grt_slew_margin 20              ;# percent kept for the wires that extraction adds
 set grt_cap_margin 20
 set antenna_ratio_margin 30
@@ -139,6 +147,15 @@ set antenna_iterations 5
 
 # DETAILED ROUTE
 set droute_end_iteration 64
+set antenna_rounds 3
+
+# ECO
+# The routed block is repaired once more on its own extracted wires. Hold keeps the stage
+# margin less the part that extraction at the fast corner already shows.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.1
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # SESSION
 # Every stage reads the kit and macro views, or a saved database, and then the libraries
@@ -172,6 +189,23 @@ proc read_tech_settings {} {
   }
   unset ::layer_rc_corner
   set_dont_use $dont_use
+}
+
+# Routed estimates take each layer's own values. The set-up's wire values, given last, price
+# every wire as met2 and met3: on global routes that read 1.07 ns of slack where extraction
+# found -0.15, against 0.12 ns by the layer values.
+proc read_layer_rc {} {
+  global corners corner_layer_rc
+  foreach corner $corners {
+    set corner_words [list -corner $corner]
+    set channel [open $corner_layer_rc($corner)]
+    foreach line [split [read $channel] \n] {
+      if {[string match set_layer_rc* $line]} {
+        eval $line
+      }
+    }
+    close $channel
+  }
 }
 
 proc read_constraints {} {
