@@ -28,7 +28,8 @@ foreach corner $corners {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 unset_dont_use $clock_tree_cells
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $cts_root_buffer -apply_ndr none \
-  -max_skew $clock_tree_skew -max_sink_slew $clock_sink_slew
+  -max_skew $clock_tree_skew -max_sink_slew $clock_sink_slew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
 set_dont_use $clock_tree_cells
 global_connect

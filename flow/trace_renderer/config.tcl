@@ -120,6 +120,11 @@ set clock_port clk
 set clock_tree_cells $cts_buffers
 set clock_tree_skew 0.4
 set clock_sink_slew 0.2
+# Leaf clusters of up to 40 sinks within 150 um take one or two levels out of the tree. On the
+# same placement the estimate at this stage fell from 4.00 to 3.51 ns; clusters of 30 within
+# 100 um gave 3.89 ns and of 50 within 200 um 3.91 ns.
+set clock_cluster_size 40
+set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
