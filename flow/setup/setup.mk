@@ -11,16 +11,24 @@ TECH_FILES  := $(TECH)/tech.tcl $(LAYER_RC)
 
 tech: $(TECH_FILES)
 
-$(TECH)/views.done: flow/setup/sram_views.py
+# The set-up is redone when a script's content changes, not its date.
+$(TECH)/setup.inputs: flow/setup/sram_views.py flow/setup/tech.py flow/setup/layer_rc.py inputs-force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out inputs-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+inputs-force:
+
+$(TECH)/views.done: $(TECH)/setup.inputs
 	mkdir -p $(TECH)
 	python3 flow/setup/sram_views.py --kit $(KIT)/libs.ref/sky130_sram_macros --out $(TECH) $(SRAM_MACROS)
 	touch $@
 
-$(TECH)/tech.tcl: flow/setup/tech.py $(TECH)/views.done
+$(TECH)/tech.tcl: $(TECH)/setup.inputs $(TECH)/views.done
 	python3 flow/setup/tech.py --cell-lib $(KIT)/libs.ref/sky130_fd_sc_hd/lib \
 	    --tech-lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	    --views $(TECH) --corners $(CORNERS) --macros $(SRAM_MACROS) --out $@
 
-$(LAYER_RC) &: flow/setup/layer_rc.py
+$(LAYER_RC) &: $(TECH)/setup.inputs
 	python3 flow/setup/layer_rc.py --rules '$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.{rc}.calibre' \
 	    --tech-lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --out $(TECH)/layer_rc.tcl
