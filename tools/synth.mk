@@ -10,7 +10,13 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(NETLIST)
 
-$(NETLIST): tools/synth.tcl constraints/$(TOP).sdc design.json $(RTL_FILES) $(TECH_FILES)
+# Synthesis is redone when the content of an input changes, not its date.
+$(BUILD)/synth.inputs: tools/synth.tcl constraints/$(TOP).sdc design.json $(RTL_FILES) $(TECH_FILES) inputs-force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out inputs-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST): $(BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(THREADS) $(TECH) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
