@@ -233,7 +233,7 @@ proc next_scan_flop {net depth} {
     if {[[$term getMTerm] getName] eq "SCD"} {
       return $inst
     }
-    if {$depth < 32 && [regexp {__(buf|bufbuf|clkbuf|inv|dlygate\w*|dlymetal\w*)_} [[$inst getMaster] getName]]} {
+    if {$depth < 32 && [regexp {__(buf|bufbuf|bufinv|clkbuf|clkinv|inv|dlygate\w*|dlymetal\w*)_} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [next_scan_flop [$output getNet] [expr {$depth + 1}]]
