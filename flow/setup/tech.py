@@ -72,6 +72,42 @@ def matching(patterns, cells):
     return found
 
 
+# Ports that the router must not reach. The SET_B pin of the set flops has a li1 port whose
+# contact the LEF leaves out, and a via that the router drops onto it overlaps that contact
+# and forms a bar that breaks ct.1_b. The pin keeps its met1 port.
+HIDDEN_PORTS = {"sdfstp": "SET_B", "dfstp": "SET_B"}
+
+
+def cell_lef_copy(source, target):
+    """Copy the cells' LEF without the li1-only ports of HIDDEN_PORTS."""
+    text = Path(source).read_text()
+    removed = 0
+
+    def strip_macro(match):
+        nonlocal removed
+        body = match[0]
+        base = re.sub(r"_\d+$", "", match[1][len(PREFIX):])
+        pin = HIDDEN_PORTS.get(base)
+        if not pin:
+            return body
+        pin_block = re.search(rf"(  PIN {pin}\n.*?  END {pin}\n)", body, re.S)
+        ports = re.findall(r"    PORT\n.*?    END\n", pin_block[1], re.S)
+        li1_only = [port for port in ports if set(re.findall(r"LAYER (\S+) ;", port)) == {"li1"}]
+        if len(li1_only) == len(ports):
+            raise SystemExit(f"{match[1]} {pin} has no port beside li1")
+        kept = pin_block[1]
+        for port in li1_only:
+            kept = kept.replace(port, "", 1)
+            removed += 1
+        return body.replace(pin_block[1], kept)
+
+    text = re.sub(r"^MACRO (\S+)\n.*?^END \1\n", strip_macro, text, flags=re.M | re.S)
+    if not removed:
+        raise SystemExit(f"no port of {HIDDEN_PORTS} found in {source}")
+    Path(target).write_text(text)
+    return removed
+
+
 def tcl_list(names):
     return "{" + " ".join(names) + "}"
 
@@ -114,12 +150,14 @@ def main():
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
+    cell_lef = views / "lef" / Path(args.cell_lef).name
+    cell_lef_copy(args.cell_lef, cell_lef)
     (out.parent / "dont_use.txt").write_text("\n".join(dont_use) + "\n")
     (out.parent / "synth_dont_use.txt").write_text("\n".join(dont_use + scan_only) + "\n")
     twins = " ".join(f"{PREFIX}{plain} {PREFIX}{scan}" for plain, scan in SCAN_TWINS.items())
     lines = [
         f"set tech_lef {Path(args.tech_lef).resolve()}",
-        f"set cell_lef {Path(args.cell_lef).resolve()}",
+        f"set cell_lef {cell_lef.resolve()}",
         f"set sram_lefs {tcl_list(map(str, sram_lefs))}",
         f"set lib_slow {libs[0].resolve()}",
         f"set lib_typical {libs[1].resolve()}",
