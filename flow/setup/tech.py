@@ -157,7 +157,7 @@ def main():
     twins = " ".join(f"{PREFIX}{plain} {PREFIX}{scan}" for plain, scan in SCAN_TWINS.items())
     lines = [
         f"set tech_lef {Path(args.tech_lef).resolve()}",
-        f"set cell_lef {cell_lef.resolve()}",
+        f"set cell_lef {cell_lef}",
         f"set sram_lefs {tcl_list(map(str, sram_lefs))}",
         f"set lib_slow {libs[0].resolve()}",
         f"set lib_typical {libs[1].resolve()}",
