@@ -27,7 +27,7 @@ Views
      - ``build/layout/final.v``
      - With scan chains stitched
    * - Parasitics
-     - ``build/layout/final_ss_100C_1v60.spef``, ``..._ff_n40C_1v95.spef``
+     - ``build/layout/trace_renderer_ss_100C_1v60.spef``, ``..._ff_n40C_1v95.spef``
      - From the kit's extraction rules, maximum and minimum
    * - Constraints
      - ``constraints/trace_renderer.sdc``

@@ -453,8 +453,14 @@ The macros stand in three rows of three, and no channel between SRAMs is narrowe
 - The engines sit between dispatch and the bank pipelines.
 
 The clock pin is at the south centre.
-The root drives a spine of large clock buffers along the south channel to the two inner vertical channels, and a trunk runs up each of them.
-The farthest sink is then about 2.6 mm of channel from the root, which we estimate at 3.0 to 3.15 ns of insertion at ss with derates.
+The plan was a spine of large clock buffers along the south channel to the two inner vertical channels, with a trunk up each, for an estimated 3.0 to 3.15 ns of insertion at ss with derates.
+The tree that is built is the router's own, from the kit's clock buffers and inverters, with leaf clusters of up to 40 sinks within 150 um and the upper tree on met3 and met4.
+It is sized on layer capacitance doubled, because the first trees extracted at twice their estimated load.
+It meets the skew limit and misses the insertion limit by about 1 ns, which the run records explain, and the spine is not built yet.
+
+The floorplan script derives the channels from the netlist's area: 73 um for the two horizontal channels between SRAM rows, 133 um for the two vertical channels, 55 um for the south channel and 20 um at the north edge.
+Global placement holds the horizontal channels to 40% density and the side gaps to 15%.
+The ring pins sit on the south edge under the first vertical channel, because under ``u_link`` their routes crowded the west gap.
 
 The grid has met1 rails, met4 straps in the channels and met5 straps over the whole core, including the macros.
 The met5 straps are the block's supply pins, on a pitch that the integration notes state.
