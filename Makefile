@@ -4,7 +4,7 @@ BUILD  := build
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all sim synth floorplan place cts route final views signoff signoff-record ci clean
+.PHONY: all sim synth floorplan place cts route final views signoff signoff-record clock-extracted ci clean
 
 all: views
 
@@ -15,9 +15,17 @@ include flow/flow.mk
 
 # SIGN-OFF
 # Every run of the sign-off command empties its own folder, so each one gets its own.
+# The project's own scripts run whatever the command's verdict, and any failure fails the target.
 signoff: views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) scan_flush clock-report rc-correlation stage-margins
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k scan_flush clock-extracted rc-correlation stage-margins || status=1; \
+	exit $$status
+
+# Insertion and skew on the final stage's extracted wires, as its log reports them.
+clock-extracted: final
+	grep -h "^CLOCK" $(LAYOUT)/final.log
+	! grep -q "^CLOCK FAIL" $(LAYOUT)/final.log
 
 signoff-record: views
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/$(DESIGN)

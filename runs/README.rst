@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each layout run that decided something, newest last.
+Slack and clock figures are at the slow corner (ss_100C_1v60).
+Before a sign-off run they come from the flow's own extraction with the kit's maximum rules.
+Overflow counts global-route edges over capacity, and DRC counts the detailed router's violations.
+The records beside this table give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core area (mm2)
+     - Record
+   * - grt 1, no density caps
+     - global route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 29,860
+     - not routed
+     - 3.44
+     - congestion.rst
+   * - real2, channels at 40%
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 9,322
+     - 824
+     - 3.44
+     - congestion.rst
+   * - real3, ring pins moved, side gaps at 15%
+     - final
+     - -0.82
+     - -28.1
+     - +0.05
+     - 5,483
+     - 0
+     - 3.44
+     - congestion.rst, clock_tree.rst
+   * - real4, single-width clock trunks
+     - final
+     - -0.47
+     - -3.80
+     - +0.04
+     - 6,362
+     - 0
+     - 3.44
+     - clock_tree.rst
+   * - layout run 6, tree on doubled layer capacitance, ECO stage
+     - final
+     - -1.43
+     - -24.38
+     - +0.11
+     - 7,468
+     - 0
+     - 3.44
+     - clock_tree.rst
+   * - synthesis aimed at 1.30, port buffers
+     - final
+     - +0.49
+     - 0
+     - +0.10
+     - 5,724
+     - 0
+     - 3.47
+     - clock_tree.rst
+   * - leaf clusters of 40 within 150 um
+     - final, sign-off
+     - +0.04
+     - 0
+     - +0.10
+     - 6,308
+     - 0
+     - 3.47
+     - signoff.rst
+
+Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
+Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.
