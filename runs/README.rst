@@ -5,7 +5,7 @@ One row for each layout run that decided something, newest last.
 Slack and clock figures are at the slow corner (ss_100C_1v60).
 Before a sign-off run they come from the flow's own extraction with the kit's maximum rules.
 Overflow counts global-route edges over capacity, and DRC counts the detailed router's violations.
-The records beside this table give cause and fix.
+The run records beside this table, named in its last column, give cause and fix, and the record "First synthesis and the engine count" gives the sizing.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ The records beside this table give cause and fix.
      - 29,860
      - not routed
      - 3.44
-     - congestion.rst
+     - Congestion in the horizontal channels
    * - real2, channels at 40%
      - detailed route
      - not extracted
@@ -36,7 +36,7 @@ The records beside this table give cause and fix.
      - 9,322
      - 824
      - 3.44
-     - congestion.rst
+     - Congestion in the horizontal channels
    * - real3, ring pins moved, side gaps at 15%
      - final
      - -0.82
@@ -45,7 +45,7 @@ The records beside this table give cause and fix.
      - 5,483
      - 0
      - 3.44
-     - congestion.rst, clock_tree.rst
+     - Congestion in the horizontal channels, Core clock tree
    * - real4, single-width clock trunks
      - final
      - -0.47
@@ -54,7 +54,7 @@ The records beside this table give cause and fix.
      - 6,362
      - 0
      - 3.44
-     - clock_tree.rst
+     - Core clock tree
    * - layout run 6, tree on doubled layer capacitance, ECO stage
      - final
      - -1.43
@@ -63,7 +63,7 @@ The records beside this table give cause and fix.
      - 7,468
      - 0
      - 3.44
-     - clock_tree.rst
+     - Core clock tree
    * - synthesis aimed at 1.30, port buffers
      - final
      - +0.49
@@ -72,16 +72,25 @@ The records beside this table give cause and fix.
      - 5,724
      - 0
      - 3.47
-     - clock_tree.rst
+     - Core clock tree
    * - leaf clusters of 40 within 150 um
-     - final, sign-off
+     - final
      - +0.04
      - 0
      - +0.10
      - 6,308
      - 0
      - 3.47
-     - signoff.rst
+     - Core clock tree
+   * - SET_B reached on met1 only (current layout)
+     - final, sign-off
+     - +0.09 (sign-off +0.44)
+     - 0
+     - +0.12 (sign-off +0.09 at ff)
+     - 6,278
+     - 0
+     - 3.47
+     - Sign-off of the current layout
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -51,6 +51,16 @@ Runs
      - 4.00
      - 4.75
      - 0.31
+   * - leaf clusters of 40 within 150 um
+     - One or two levels fewer
+     - 3.51
+     - 4.49
+     - 0.43
+   * - current layout
+     - SET_B reached on met1 only
+     - 3.51
+     - 4.51
+     - 0.29
 
 Cause
 -----
@@ -69,6 +79,8 @@ Open
 ----
 
 Insertion stays about 1 ns over the limit.
-Leaf clusters of 40 sinks within 150 um take the stage estimate from 4.00 to 3.51 ns, and the next run measures that at extraction.
-The planned spine is not built yet.
+Leaf clusters of 40 sinks within 150 um took the stage estimate from 4.00 to 3.51 ns and the extracted figure from 4.75 to 4.49 ns.
+On the same placement, clusters of 64 within 220 um gave 4.15 ns at the stage, 80 within 300 um 3.86 ns, and a buffer distance of 300 um 5.39 ns, so none of them was kept.
+About 1 ns still separates the stage's estimate from extraction.
+The planned spine is not built yet, and it is the next change: big buffers along the south channel to the two inner vertical channels, with the builder below their taps and the gated branches balanced by hand.
 The skew limit is met, and hold passes at every corner.
