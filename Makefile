@@ -31,7 +31,7 @@ signoff-record: views
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # CI
-# Lock, design and bench checks with mutants, then the flow through global placement, the
+# Lock, design, bench, coverage and mutant checks, then the flow through global placement, the
 # equivalence of its netlist with the RTL, the early sign-off on the placed layout and the
 # floorplan and scan check. Each step is counted, and any failure fails the run.
 CI_STEPS := ci-bench ci-place ci-equiv ci-early ci-layout-check
@@ -46,7 +46,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_bench
 
 ci-place: place
 

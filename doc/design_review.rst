@@ -1,10 +1,11 @@
 Design review
 =============
 
-The architecture was reviewed once before design work, by readers who had only the requirements and the plan.
+The architecture was reviewed before design work, by readers who had only the requirements and the plan.
 Each finding below came with a failing case, and the architecture carries each fix.
 No requirement was eased.
 The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers the finding.
+A second reading of the plan, without runs, gave the cases S1 to S4, whose table follows the first.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,36 @@ The last column names the bench run (``+test=NAME`` of the top-level testbench) 
      - moderate
      - No change. The ceiling catches gross errors only, and the planned size is held by the sizing rule of R2.
      - The README's cell row, from the synthesis that the sign-off run used.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - S1
+     - A core reset between the two writes of a correction pair keeps the new even word with the old odd one. A reset that clears the staged even word before the odd word arrives lets the odd word be written alone. An asynchronous reset of the flops that drive the table's port can also disturb a write near a clock edge.
+     - serious
+     - The first case is fixed: the odd write follows the even one from a flop without reset. The second and third stay open: an odd word without its staged even word is still written alone, and the table's port is still driven from flops with asynchronous reset. Both stand in the pending list.
+     - ``core_reset`` (reset at every cycle across a pair write, no torn pair). The other two cases have no test yet.
+   * - S2
+     - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary, the more so as the measured arrival (4.29 ns mean) is later than theirs.
+     - serious
+     - Open. The constraints still count the budgets from the block's mean arrival with a minimum delay of 0, so hold into the input registers against a neighbour clocked 0.8 ns earlier is not checked. The integration notes state the measured arrival, and the item stands in the pending list.
+     - None yet. A minimum input delay of the neighbours' arrival less the block's would show it.
+   * - S3
+     - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.
+     - serious
+     - Settled in the specification: after a core reset the host restarts its segment stream at the start of a frame. Beat alignment from ``tkeep`` is not built, and the item stands in the pending list.
+     - None yet in the top-level bench. The fetch unit's own tests reset between the beats of a segment.
+   * - S4
+     - A core reset after the core has written a correction and before its acknowledge reaches the node makes the node report not accepted for a write that landed.
+     - moderate
+     - Already stated in the interface: status 0x02 after a core reset can follow a correction write that landed, and the host reads the pair back. A separate status for an unknown outcome is not built.
+     - ``core_reset`` (reset right after a write's acknowledge, then a read-back).

@@ -204,7 +204,7 @@ The node carries out the access, puts the read data (or, for a write, the writte
    * - 0x01
      - Done: the access landed, and a read's data is in the frame
    * - 0x02
-     - Not accepted: the core was in reset, the previous access had not finished, or the core did not answer by the time byte 4 was sent. The access did not land
+     - Not accepted: the core was in reset, the previous access had not finished, or the core did not answer by the time byte 4 was sent. The access did not land, except that a core reset after the core took the access leaves a correction write in the table (see One-sided resets)
    * - other
      - Passed on unchanged from a frame that was not addressed to this node
 
@@ -225,6 +225,7 @@ An access that meets a reset of one side lands whole or not at all.
 - A core reset clears the staging register. A host that was between the two words of a pair when the core was reset sends both again, because the odd word alone would otherwise be written by itself.
 - The core ignores requests for 40 cycles after its reset ends. A frame that starts after the reset has ended raises its request later than that and is served normally, also in the first ring cycle after either reset ends.
 - After scan shift the correction table must be written again.
+- After a core reset the host restarts its segment stream at the first beat of a frame. Fetch takes the first beat that it accepts after the reset as the first beat of a segment, so a second beat that the host still holds from before the reset would be paired with the wrong one.
 
 Registers
 ---------
