@@ -22,7 +22,7 @@ BENCH_MODELS   := $(foreach macro,$(BENCH_MACROS),$(BENCH_DIR)/models/$(macro).v
 run_args = $(subst -,=,$(subst ., +,+$(1))) +period_ns=$(BENCH_PERIOD)
 pass_check = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: sim sim-xcheck sim-verilator bench-lint
+.PHONY: sim sim-xcheck sim-xcheck-netlist sim-verilator bench-lint
 
 $(BENCH_DIR)/models/%.v: $(KIT_SRAM)/%.v
 	@mkdir -p $(@D)
@@ -71,3 +71,21 @@ sim-verilator: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).pass)
 	@cat $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).log) | grep '^FIGURE' || true
 	@cat $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).log) \
 	  | awk '/- Verilator: cpu/ { total += $$4 } END { printf "all runs: %.1f s of cpu\n", total }'
+
+# The same short run on the final netlist, from unknown registers and memories, with the kit's
+# cell models and no cell delays.
+NETLIST_XCHECK_DIR := $(BENCH_DIR)/xcheck_netlist
+
+$(NETLIST_XCHECK_DIR)/sources.f: $(BENCH_MODELS) design.json
+	@mkdir -p $(@D)
+	{ echo '-DFUNCTIONAL'; echo '-DUNIT_DELAY='; \
+	  for dir in $(BENCH_INC); do echo "+incdir+$$dir"; done; \
+	  for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
+	  echo '-v $(KIT_CELLS)/primitives.v'; echo '-v $(KIT_CELLS)/sky130_fd_sc_hd.v'; \
+	  echo '$(BUILD)/layout/final.v'; for file in $(BENCH_FILES); do echo "$$file"; done; } > $@
+
+sim-xcheck-netlist: $(NETLIST_XCHECK_DIR)/sources.f $(BUILD)/layout/final.odb
+	-$(SIM) sim -f $< --timescale 1ns/1ps --top $(BENCH_TOP) --threads 2 -nospecify \
+	  $(call run_args,test=smoke) > $(NETLIST_XCHECK_DIR)/smoke.log 2>&1
+	@if $(call pass_check,$(NETLIST_XCHECK_DIR)/smoke.log); then echo "netlist smoke: BENCH PASS"; \
+	 else tail -n 20 $(NETLIST_XCHECK_DIR)/smoke.log; echo "netlist smoke failed"; exit 1; fi
