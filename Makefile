@@ -19,7 +19,7 @@ include flow/flow.mk
 signoff: views
 	status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan_flush clock-extracted rc-correlation stage-margins || status=1; \
+	$(MAKE) -k scan_flush sim-xcheck-netlist clock-extracted rc-correlation stage-margins || status=1; \
 	exit $$status
 
 # Insertion and skew on the final stage's extracted wires, as its log reports them.
