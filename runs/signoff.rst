@@ -18,7 +18,11 @@ Lines from the report
     PASS  sdc          23 of 23 items passed
     PASS  constrained  19 of 19 items passed
     PASS  exceptions   3 of 3 items passed
-    PASS  drc, lvs, routing, antenna, slack, clocks, gatesim, equiv, rtl, crossings, power, ir
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          202 of 202 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN trace_renderer (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
