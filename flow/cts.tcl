@@ -22,15 +22,18 @@ foreach corner $corners {
 }
 
 # CLOCK TREE
-# The upper tree routes on met3 and met4, and the leaf nets at the registers take the signal
-# layers. The trunk keeps single width: double width and spacing cost 0.25 ns of insertion at
-# extraction and counted for nothing in the estimates.
+# The spine, trunks and taps are placed by hand, and the builder makes the trees below the taps
+# and the gate copies, whose nets route on the signal layers.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/clock_spine.tcl
+lappend clock_tree_nets [[[[ord::get_db_block] findBTerm $ring_clock_port] getNet] getName]
 unset_dont_use $clock_tree_cells
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $cts_root_buffer -apply_ndr none \
+  -clk_nets $clock_tree_nets \
   -max_skew $clock_tree_skew -max_sink_slew $clock_sink_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
+source flow/clock_balance.tcl
 set_dont_use $clock_tree_cells
 global_connect
 read_tech_settings

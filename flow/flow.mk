@@ -25,7 +25,8 @@ views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 # STAGE INPUTS
 $(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(NETLIST)
 $(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT)/floorplan.odb
-$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl scripts/clock_report.tcl $(LAYOUT)/place.odb
+$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl flow/clock_spine.tcl flow/clock_balance.tcl scripts/clock_report.tcl \
+    $(LAYOUT)/place.odb
 $(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
     $(LAYOUT)/cts.odb
 $(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb

@@ -112,17 +112,29 @@ set place_setup_margin 0.0
 set tie_separation 2.0
 
 # CLOCK TREE
-# The builder keeps 0.2 ns of the 0.6 ns skew limit for routing. Register clock pins are held
-# to 0.2 ns of slew at the slow corner. A bound of 0.15 ns added leaf buffers in the crowded
-# channels, and detailed routing then diverged (47,000 and 75,000 violations in the first
-# two rounds).
+# Register clock pins are held to 0.2 ns of slew at the slow corner. A bound of 0.15 ns added
+# leaf buffers in the crowded channels, and detailed routing then diverged (47,000 and 75,000
+# violations in the first two rounds).
 set clock_port clk
+set ring_clock_port ring_clk
+set clock_gate_cell_pattern *sdlclkp*
+set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
+set clock_spine_inverter sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
+# Delay cells for balancing the trees below the taps, with their delay at ss into a clock
+# buffer's input.
+set clock_delay_cells {
+  {0.18 sky130_fd_sc_hd__clkbuf_2}
+  {0.36 sky130_fd_sc_hd__clkdlybuf4s15_1}
+}
+set clock_balance_tolerance 0.12
+set clock_balance_rounds 6
 set clock_tree_cells $cts_buffers
-set clock_tree_skew 0.4
+set clock_tree_skew 0.15            ;# each tree below a tap; the taps are balanced by hand
 set clock_sink_slew 0.2
-# Leaf clusters of up to 40 sinks within 150 um take one or two levels out of the tree. On the
-# same placement the estimate at this stage fell from 4.00 to 3.51 ns; clusters of 30 within
-# 100 um gave 3.89 ns and of 50 within 200 um 3.91 ns.
+# Leaf clusters of up to 40 sinks within 150 um took one or two levels out of the builder's
+# own tree over the whole core (4.00 to 3.51 ns at this stage), and serve the trees below the
+# taps too.
 set clock_cluster_size 40
 set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
