@@ -18,8 +18,8 @@ include flow/flow.mk
 # The project's own scripts run whatever the command's verdict, and any failure fails the target.
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan_flush sim-xcheck-netlist clock-extracted rc-correlation stage-margins || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k scan_flush sim-xcheck-netlist clock-extracted grt-overflow rc-correlation stage-margins || status=1; \
 	exit $$status
 
 # Insertion and skew on the final stage's extracted wires, as its log reports them.
@@ -27,8 +27,9 @@ clock-extracted: final
 	grep -h "^CLOCK" $(LAYOUT)/final.log
 	! grep -q "^CLOCK FAIL" $(LAYOUT)/final.log
 
-signoff-record: views
-	signoff run $(CONFIG) --record --out $(BUILD)/signoff/$(DESIGN)
+# The same run, which also writes its figures to runs/signoff.csv.
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # CI
 # Lock, design, bench, coverage and mutant checks, then the flow through global placement, the

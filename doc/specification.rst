@@ -453,13 +453,15 @@ The macros stand in three rows of three, and no channel between SRAMs is narrowe
 - The engines sit between dispatch and the bank pipelines.
 
 The clock pin is at the south centre.
-The plan was a spine of large clock buffers along the south channel to the two inner vertical channels, with a trunk up each, for an estimated 3.0 to 3.15 ns of insertion at ss with derates.
-The tree that is built is the router's own, from the kit's clock buffers and inverters, with leaf clusters of up to 40 sinks within 150 um and the upper tree on met3 and met4.
-It is sized on layer capacitance doubled, because the first trees extracted at twice their estimated load.
-It meets the skew limit and misses the insertion limit by about 1 ns, which the run records explain, and the spine is not built yet.
+A root buffer there drives a spine along the south channel to an inverter at the foot of each inner vertical channel.
+Each of these drives a trunk up its channel to one inverter for each row channel, and these drive 42 taps along the row channels and the vertical channels.
+Every register and SRAM clock pin is served by the nearest tap in its own channel, and each clock gate is copied to every tap that has its registers, so that no gated branch crosses the core behind its gate.
+Spine, trunk and branch nets have double width and spacing.
+The trees below the taps come from the router's tree builder, and delay cells in front of the shallow ones balance them to the deepest.
+The plan estimated 3.0 to 3.15 ns of insertion at ss with derates, and the extracted tree reaches about 3.2 ns.
 
-The floorplan script derives the channels from the netlist's area: 73 um for the two horizontal channels between SRAM rows, 133 um for the two vertical channels, 55 um for the south channel and 20 um at the north edge.
-Global placement holds the horizontal channels to 40% density and the side gaps to 15%.
+The floorplan script derives the channels from the netlist's area: 80 um for the two horizontal channels between SRAM rows, 133 um for the two vertical channels, 41 um for the south channel and 20 um at the north edge.
+Global placement holds the horizontal channels to 40% density (55% over the first column), the south channel to 20%, and the side gaps and the north gap to 15%.
 The ring pins sit on the south edge under the first vertical channel, because under ``u_link`` their routes crowded the west gap.
 
 The grid has met1 rails, met4 straps in the channels and met5 straps over the whole core, including the macros.

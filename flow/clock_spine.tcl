@@ -208,6 +208,8 @@ foreach gate $clock_gates {
 # each row channel on each side: every tap is four cells from the pin. Trunk and branch cells
 # are inverters, one stage each where a buffer takes two, and the pair restores the edge ahead
 # of the gate copies. The root stays a buffer, whose small input keeps the pin's edge sharp.
+# The north branch cells stand beside those of channel 1-2, so that each trunk ends there: with
+# the trunk up to the north gap, its far end had 0.51 ns of slew at the slow corner.
 set pin_box [[$block findBTerm $clock_port] getBBox]
 set root_x [spine_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root [spine_buffer clock_root $clock_spine_cell $root_x $row_y(south)]
@@ -226,7 +228,8 @@ foreach side {a b} column [list $column_a $column_b] {
   lappend spine_nets [[spine_output $trunk] getNet]
   set branches {}
   foreach row {south 23 12 north} {
-    set branch [spine_buffer clock_branch_${side}_$row $clock_spine_inverter $column $row_y($row)]
+    set branch_y [expr {$row eq "north" ? $row_y(12) + 5.44 : $row_y($row)}]
+    set branch [spine_buffer clock_branch_${side}_$row $clock_spine_inverter $column $branch_y]
     set branch_cell($side,$row) $branch
     lappend branches $branch
     lappend spine_cells $branch

@@ -11,7 +11,7 @@ LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 
-.PHONY: grt eco views picture layout-check clock-report rc-correlation stage-margins layout-force
+.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation stage-margins layout-force
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place.odb
@@ -100,6 +100,11 @@ layout-check: $(LAYOUT)/place.odb
 
 clock-report: $(LAYOUT)/cts.odb
 	$(LAYOUT_ENV) STAGE=$(or $(CLOCK_STAGE),cts) $(PNR_RUN) scripts/clock_report.tcl
+
+# Detailed routing is meant to start from global routes with no overflow.
+grt-overflow: $(LAYOUT)/grt.odb
+	grep -h "^ROUTE global overflow" $(LAYOUT)/grt.log
+	grep -q "^ROUTE global overflow on 0 gcell edges" $(LAYOUT)/grt.log
 
 rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/final.odb
 	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/grt_slack.tsv --extracted $(LAYOUT)/final_slack.tsv

@@ -43,8 +43,11 @@ set west_gap 20.0                   ;# port 0 controls of column 1, segment pins
 set east_gap 20.0                   ;# port 1 address of column 3, stripe pins
 
 # The south channel carries the clock from the south-centre pin, the ring and test pins
-# and the write side of coverage buffer 1. Its own cells are few, so it stays narrow.
-set south_channel 55.0
+# and the write side of coverage buffer 1. Its own cells are few, so it stays narrow. At 55 um
+# it used 35 to 50% of its tracks, while channels 1-2 and 2-3 over column 2, which every wire
+# between the two vertical channels crosses, were about 22 tracks short on each global-route
+# edge. Two global-route tiles (13.8 um) of its height went to those channels, one each.
+set south_channel 41.1
 
 # Channels 1-2 and 2-3 share the height that is left. Channel 1-2 holds fetch, setup,
 # sorter and dispatch with the port-0 pins of all three list macros and the write side of
@@ -100,9 +103,13 @@ set ir_drop_limit 2.0               ;# percent of the supply on each rail
 # PLACEMENT
 # The placer is held to 40% in the horizontal channels, where global routing overflowed at
 # the full density (29,900 against 18,600 gcell edges), so the vertical channels fill more.
+# Over column 1 the channels used two thirds of their tracks or less, while the first vertical
+# channel was full and one span engine spilled across column 2, so they take 55%.
 set place_density 0.55
 set horizontal_channel_density 40
-set side_gap_density 15             ;# the side gaps beside the macros are routing space
+set west_channel_density 55         ;# channels 1-2 and 2-3 over column 1
+set south_channel_density 20
+set side_gap_density 15             ;# the side gaps and the north gap are routing space
 # Setup margins follow the slack that each stage's endpoints lost by extraction (stage-margins
 # report, 95th percentile): place 2.58, clock tree 2.29 and global route 0.85 ns. Repair to
 # the global-route figure alone doubled the overflow (14,822 gcell edges against 8,120) and
@@ -147,12 +154,20 @@ set cts_setup_margin 0.0
 set hold_margin 0.15
 
 # GLOBAL ROUTE
-# Global overflow is recorded, not a stop: the first layout with 18,600 gcell edges over
-# capacity routed in detail without a violation, so the detailed route judges.
+# Global overflow is recorded, not a stop. About 2,600 gcell edges stay over capacity at the
+# specified starting utilization, mostly where the coverage macros' write side wraps round
+# them, and every layout so far has routed in detail without a violation.
 set layer_adjustment(met1) 0.45
 set layer_adjustment(met2) 0.35
 set layer_adjustment(met3) 0.1
 set layer_adjustment(met4) 0.1
+# Pin access on met1 grows with cell density. In the routed layout of the last sign-off run,
+# met1 wires shorter than a gcell took 20 to 30% of the met1 capacity left beside the rails
+# where cells filled 75 to 87% (the vertical channels), 16% at 44 to 53% and 7 to 10% at 28
+# to 39% (the horizontal channels). So the horizontal channels and the north gap, which the
+# placer holds to 55% or less, keep the kit's usual 0.2 of met1 for pins, and the macro rows
+# with the vertical channels keep 0.45.
+set channel_met1_adjustment 0.2
 set grt_setup_margin 0.0
 # Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
 # Keeping 40% in hand here took 13,900 buffers for 17,600 nets, so these are left to the ECO
