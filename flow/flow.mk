@@ -5,7 +5,7 @@
 LAYOUT        := $(BUILD)/layout
 LAYOUT_CONFIG := flow/$(DESIGN)/config.tcl
 LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
-LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(wildcard $(TECH)/lef/*.lef $(TECH)/lib/*.lib)
+LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(TECH_VIEWS)
 LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"

@@ -6,6 +6,9 @@ SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LAYER_RC    := $(foreach rc,min nom max,$(TECH)/layer_rc_$(rc).tcl)
 TECH_FILES  := $(TECH)/tech.tcl $(LAYER_RC)
+# Named one by one, since a wildcard finds nothing in a clean checkout when make starts.
+TECH_VIEWS  := $(TECH)/lef/sky130_fd_sc_hd_merged.lef \
+               $(foreach macro,$(SRAM_MACROS),$(TECH)/lef/$(macro).lef $(TECH)/lib/$(macro)_TT_1p8V_25C.lib)
 
 .PHONY: tech
 
@@ -32,3 +35,5 @@ $(TECH)/tech.tcl: $(TECH)/setup.inputs $(TECH)/views.done
 $(LAYER_RC) &: $(TECH)/setup.inputs
 	python3 flow/setup/layer_rc.py --rules '$(KIT)/libs.tech/openlane/rules.openrcx.sky130A.{rc}.calibre' \
 	    --tech-lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --out $(TECH)/layer_rc.tcl
+
+$(TECH_VIEWS): $(TECH)/tech.tcl ;
