@@ -44,8 +44,8 @@ A second reading of the plan, without runs, gave the cases S1 to S4, whose table
    * - R6
      - With no central channel, one clock trunk up an inner channel reaches the far corner over 3.34 mm, about 3.58 ns with the late derate.
      - serious, by estimate
-     - A spine along the south channel to both inner vertical channels, with a trunk in each, so the farthest sink is about 2.6 mm away.
-     - The insertion and skew report on the first clock tree, in runs/.
+     - A spine along the south channel to both inner vertical channels, with a trunk in each, so the farthest sink is about 2.6 mm away. Built, with taps along the row channels and a copy of each clock gate at every tap that has its registers.
+     - The insertion and skew report on every tree, in the run record "Core clock tree": the builder's own tree 4.51 ns, the spine 3.09 ns on the flow's extraction.
    * - R7
      - Bank 0 on ``u_cov_0`` (north-east) and ``u_cov_2`` (south centre) puts its read faces 1.7 mm apart, and 221 to 307 signals must pass two 75 um channels.
      - moderate
@@ -90,9 +90,9 @@ Second reading
      - The first case is fixed: the odd write follows the even one from a flop without reset. The second and third stay open: an odd word without its staged even word is still written alone, and the table's port is still driven from flops with asynchronous reset. Both stand in the pending list.
      - ``core_reset`` (reset at every cycle across a pair write, no torn pair). The other two cases have no test yet.
    * - S2
-     - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary, the more so as the measured arrival (4.29 ns mean) is later than theirs.
+     - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary. The first tree's mean arrival (4.29 ns) was later than theirs, and the spine's (2.78 ns) is earlier.
      - serious
-     - Open. The constraints still count the budgets from the block's mean arrival with a minimum delay of 0, so hold into the input registers against a neighbour clocked 0.8 ns earlier is not checked. The integration notes state the measured arrival, and the item stands in the pending list.
+     - Open. The constraints still count the budgets from the block's mean arrival with a minimum delay of 0. With the spine, a neighbour at 3.5 ns launches 0.72 ns after that reference, so setup into the input registers is judged too early by that much, and a neighbour clocked earlier is not checked for hold. The integration notes state the measured arrival, and the item stands in the pending list.
      - None yet. A minimum input delay of the neighbours' arrival less the block's would show it.
    * - S3
      - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.

@@ -61,9 +61,9 @@ Clock
 
 ``clk`` drives a tree built inside the block.
 The host fetch and formatter blocks hang 3.5 ns trees off the same root, so the block's insertion delay is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
-The measured insertion misses that limit: the mean arrival at the block's registers is 4.29 ns at ss (2.41 ns at tt, 1.60 ns at ff), the latest 4.51 ns, with 0.30 ns of skew.
-The timing models carry the measured insertion, so the chip level balances against them rather than against the limit.
-Note that data from host fetch, launched by a 3.5 ns tree, then reaches the segment-stream input registers before their own clock edge by up to 0.8 ns at ss, and the block's constraints do not check hold against that earlier launch. The chip level must time those ports with the neighbours' latencies until the block's tree meets 3.5 ns.
+The tree is a hand-placed spine from the pin along the south channel and up both inner vertical channels to 42 taps, and the measured insertion meets the limit: the mean arrival at the block's registers is 2.78 ns at ss (1.57 ns at tt, 1.06 ns at ff), the latest 3.09 ns on the flow's extraction, with 0.34 ns of skew.
+The timing models carry the measured insertion, so the chip level balances against them.
+Note that the port budgets count from the block's mean arrival. A host fetch block whose tree takes the full 3.5 ns launches about 0.7 ns after that reference at ss, so setup into the segment-stream input registers has that much less time than the block's constraints give it, and a neighbour clocked earlier than the block is not checked for hold. The chip level must time those ports with the neighbours' latencies.
 
 ``ring_clk`` is asynchronous to ``clk`` and has its own small tree.
 Only the ring ports and the handshake's synchronizers use it.

@@ -90,7 +90,52 @@ The run records beside this table, named in its last column, give cause and fix,
      - 6,278
      - 0
      - 3.47
-     - Sign-off of the current layout
+     - Sign-off of the previous layout
+   * - spine with inverter trunks, balanced trees
+     - final
+     - -0.80
+     - -4.26
+     - +0.15
+     - 5,484
+     - 0
+     - 3.47
+     - Core clock tree
+   * - channel caps, met1 by region, south channel 41.1 um
+     - final
+     - +0.04
+     - 0
+     - +0.15
+     - 2,581
+     - 0
+     - 3.47
+     - Congestion in the horizontal channels
+   * - limits pass on full extraction after the routed repair
+     - final
+     - -2.88
+     - -81.0
+     - +0.15
+     - 2,581
+     - 0
+     - 3.47
+     - Sign-off of the spine layout
+   * - north branches beside channel 1-2, six repair rounds (current layout)
+     - final, sign-off
+     - +0.26 (sign-off +0.70)
+     - 0
+     - +0.14 (sign-off +0.13)
+     - 2,575
+     - 0
+     - 3.47
+     - Sign-off of the spine layout
+   * - flow slew limit 0.45 ns, SRAM output loads at 90%
+     - final
+     - +0.04
+     - 0
+     - +0.12
+     - 2,901
+     - 0
+     - 3.47
+     - Sign-off of the spine layout
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -1,7 +1,7 @@
-Sign-off of the current layout
-==============================
+Sign-off of the previous layout
+===============================
 
-The whole sign-off ran on the layout built from commit ``3c26e59`` (``make final views``, then ``signoff run signoff/trace_renderer.toml --record``).
+The whole sign-off ran on the layout built from commit ``3c26e59``, before the clock spine (``make final views``, then ``signoff run signoff/trace_renderer.toml --record``).
 Every check passes but electrical, whose slew misses stand in the pending list, and the verdict is SIGNOFF OPEN.
 The figures are in ``runs/signoff.csv``.
 
