@@ -42,7 +42,7 @@ if {$view_corner ne ""} {
   exit 0
 }
 
-open_stage eco
+open_stage limits
 
 # FILL
 filler_placement $fill_cells

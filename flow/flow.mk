@@ -31,8 +31,9 @@ $(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/clock_report.tcl s
     $(LAYOUT)/cts.odb
 $(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb
 $(LAYOUT)/eco.inputs: $(LAYOUT_COMMON) flow/eco.tcl $(PNR_HOOKS) $(LAYOUT)/drt.odb
+$(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/limits.tcl scripts/extract_rc.tcl $(LAYOUT)/eco.odb
 $(LAYOUT)/final.inputs: $(LAYOUT_COMMON) flow/final.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
-    $(LAYOUT)/eco.odb
+    $(LAYOUT)/limits.odb
 
 $(LAYOUT)/%.inputs: layout-force
 	@mkdir -p $(@D)
@@ -46,7 +47,7 @@ layout-force:
 define layout_stage
 	$(LAYOUT_ENV) $(2) $(PNR_RUN) $(3) > $(LAYOUT)/$(1).log 2>&1 \
 	    || { tail -30 $(LAYOUT)/$(1).log; mv -f $(LAYOUT)/$(1).odb $(LAYOUT)/$(1).failed.odb 2>/dev/null; exit 1; }
-	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^ECO\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
+	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^ECO\|^LIMITS\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
 endef
 
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.inputs
@@ -67,6 +68,10 @@ $(LAYOUT)/drt.odb: $(LAYOUT)/drt.inputs
 # The routed block is repaired once more on its own extracted wires before it is finished.
 $(LAYOUT)/eco.odb: $(LAYOUT)/eco.inputs
 	$(call layout_stage,eco,,flow/eco.tcl)
+
+# Slew and load limits are mended once more on OpenROAD's extraction, which sign-off reads.
+$(LAYOUT)/limits.odb: $(LAYOUT)/limits.inputs
+	$(call layout_stage,limits,,flow/limits.tcl)
 
 $(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
 	$(call layout_stage,final,,flow/final.tcl)

@@ -189,6 +189,13 @@ set eco_hold_margin 0.1
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# LIMITS
+# Repaired on OpenROAD's extraction, so only a little is kept in hand for the new routes, and
+# a round follows for what the new routes bring.
+set limits_slew_margin 3
+set limits_cap_margin 3
+set limits_rounds 3
+
 # SESSION
 # Every stage reads the kit and macro views, or a saved database, and then the libraries
 # of both corners.
