@@ -82,7 +82,7 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.47
      - Core clock tree
-   * - SET_B reached on met1 only (current layout)
+   * - SET_B reached on met1 only
      - final, sign-off
      - +0.09 (sign-off +0.44)
      - 0
@@ -118,7 +118,7 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.47
      - Sign-off of the spine layout
-   * - north branches beside channel 1-2, six repair rounds (current layout)
+   * - north branches beside channel 1-2, six repair rounds
      - final, sign-off
      - +0.26 (sign-off +0.70)
      - 0
@@ -127,6 +127,15 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.47
      - Sign-off of the spine layout
+   * - limits stage on OpenROAD's extraction (current layout)
+     - final, sign-off
+     - +0.25 (sign-off +0.69)
+     - 0
+     - +0.14 (sign-off +0.13)
+     - 2,575
+     - 0
+     - 3.47
+     - Sign-off with the limits stage
    * - flow slew limit 0.45 ns, SRAM output loads at 90%
      - final
      - +0.04

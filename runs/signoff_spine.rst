@@ -2,9 +2,9 @@ Sign-off of the spine layout
 ============================
 
 The whole sign-off ran on the layout that ``make signoff-record`` built in a fresh clone of commit ``1ceb177``, in both modes at the three corners.
-Every check passes but electrical, whose slew and capacitance misses stand in the pending list, and the verdict is SIGNOFF OPEN.
+Every check passes but electrical, whose slew and capacitance misses stood in the pending list, and the verdict is SIGNOFF OPEN. The limits stage that followed cleared them (run record "Sign-off with the limits stage").
 The lock check had nothing to compare there, since the clone stood outside the project's folder; run on its own in the working checkout, it passes.
-The figures are in ``runs/signoff.csv``.
+Its figures stood in ``runs/signoff.csv`` at commit ``501e4a9``.
 
 Lines from the report
 ---------------------
