@@ -124,6 +124,11 @@ Buffers at root and trunk gave 2.87 ns at the tree stage, and inverters for trun
      - 2.89
      - 3.22
      - 0.33
+   * - North branch cells beside those of channel 1-2 (signed-off layout)
+     - 2.45
+     - 2.77
+     - 3.09
+     - 0.34
 
 Figures of the last two rows come from the flow's own extraction with the kit's maximum rules, through ``scripts/clock_report.tcl``.
 The clock pin's driving cell and the 5% late derate are included.
