@@ -84,3 +84,8 @@ max = 512
 [[goal]]
 figure = "bench_merge_words_per_kcycle"   # saturating workload, four or more span engines
 min = 1600
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 45% starting utilization at RTL freeze gave 2365.3 x 1482.0 um
+max = 3540000
