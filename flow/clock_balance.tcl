@@ -3,7 +3,7 @@
 # balances each alone. The early ones get delay cells in front of their root until every tree
 # ends within the tolerance of the latest. Run after the tree is built, on the tree's estimate.
 set balance_roots {}
-foreach inst [concat [lrange $spine_cells end-[expr {[llength $tap_nets] - 1}] end] $gate_copies] {
+foreach inst $clock_balance_roots {
   dict set balance_roots [$inst getName] $inst
 }
 

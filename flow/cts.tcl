@@ -25,15 +25,23 @@ foreach corner $corners {
 # The spine, trunks and taps are placed by hand, and the builder makes the trees below the taps
 # and the gate copies, whose nets route on the signal layers.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-source flow/clock_spine.tcl
-lappend clock_tree_nets [[[[ord::get_db_block] findBTerm $ring_clock_port] getNet] getName]
+# A block's own clock structure names the nets that the builder is to finish in
+# clock_tree_nets, and the roots of the trees to balance in clock_balance_roots. Without one,
+# the builder makes every tree.
+set clock_net_args {}
+if {[file exists $block_dir/clock.tcl]} {
+  source $block_dir/clock.tcl
+  set clock_net_args [list -clk_nets $clock_tree_nets]
+}
 unset_dont_use $clock_tree_cells
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $cts_root_buffer -apply_ndr none \
-  -clk_nets $clock_tree_nets \
+  {*}$clock_net_args \
   -max_skew $clock_tree_skew -max_sink_slew $clock_sink_slew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 repair_clock_nets
-source flow/clock_balance.tcl
+if {[info exists clock_balance_roots]} {
+  source flow/clock_balance.tcl
+}
 set_dont_use $clock_tree_cells
 global_connect
 read_tech_settings

@@ -3,7 +3,8 @@
 # is redone when the content of one of its inputs changes: the .inputs file of a stage holds
 # their checksums and is rewritten only when these differ.
 LAYOUT        := $(BUILD)/layout
-LAYOUT_CONFIG := flow/$(DESIGN)/config.tcl
+LAYOUT_BLOCK  := flow/$(DESIGN)
+LAYOUT_CONFIG := $(LAYOUT_BLOCK)/config.tcl
 LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(TECH_VIEWS)
 LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
@@ -23,11 +24,15 @@ final: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 
 # STAGE INPUTS
-$(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(NETLIST)
-$(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT)/floorplan.odb
-$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl flow/clock_spine.tcl flow/clock_balance.tcl scripts/clock_report.tcl \
+$(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl \
+    $(LAYOUT_BLOCK)/macros.tcl $(LAYOUT_BLOCK)/pins.tcl $(NETLIST)
+$(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/endpoint_slack.tcl \
+    $(wildcard $(LAYOUT_BLOCK)/place_regions.tcl) $(LAYOUT)/floorplan.odb
+$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl $(wildcard $(LAYOUT_BLOCK)/clock.tcl) flow/clock_balance.tcl \
+    scripts/clock_report.tcl \
     $(LAYOUT)/place.odb
-$(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
+$(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(wildcard $(LAYOUT_BLOCK)/route_regions.tcl) \
+    scripts/clock_report.tcl scripts/endpoint_slack.tcl \
     $(LAYOUT)/cts.odb
 $(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb
 $(LAYOUT)/eco.inputs: $(LAYOUT_COMMON) flow/eco.tcl $(PNR_HOOKS) $(LAYOUT)/drt.odb

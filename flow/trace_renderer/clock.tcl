@@ -321,7 +321,10 @@ foreach net $spine_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# The builder finishes the trees below the taps and gate copies, and the ring clock's tree.
 set clock_tree_nets [concat [lmap net $tap_nets {$net getName}] [lmap net $gated_nets {$net getName}]]
+lappend clock_tree_nets [[[$block findBTerm $ring_clock_port] getNet] getName]
+set clock_balance_roots [concat [lrange $spine_cells end-[expr {[llength $tap_nets] - 1}] end] $gate_copies]
 puts [format "CLOCK spine: %d taps, %d gate copies for %d gates, %d spine cells" \
   [llength $tap_nets] [expr {[llength $gate_copies] - [llength $clock_gates]}] [llength $clock_gates] \
   [expr {[llength $spine_cells] - [llength $tap_nets]}]]
