@@ -64,7 +64,7 @@ Ports
      - 8
      - ``clk``
      - west
-     - Not checked
+     - 0xFF on a first beat, 0x0F on a second
    * - ``s_axis_tlast``
      - in
      - 1
@@ -154,11 +154,49 @@ Segment stream
 --------------
 
 The segment stream is AXI4-Stream.
-A segment is two beats, bits 63:0 first and bits 95:64 in ``tdata[31:0]`` second, which the sender marks with ``tkeep`` = 0xFF and 0x0F.
-``tlast`` on a second beat ends the frame. On a first beat it is ignored.
+A segment is two beats, bits 63:0 first and bits 95:64 in ``tdata[31:0]`` second.
+Fetch tells the two beats apart by ``tkeep`` alone, not by their order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tkeep``
+     - Beat
+     - Effect
+   * - 0xFF
+     - First
+     - Held until a second beat arrives. If a first beat is already held, the new one replaces it and the held one is discarded
+   * - 0x0F
+     - Second
+     - Completes the segment with the held first beat. With no first beat held, the beat is discarded
+   * - Any other value
+     - None
+     - Discarded. A held first beat stays held
+
+A frame opens with the first beat that fetch accepts while no frame is open.
+``tlast`` on a second beat ends the open frame, also when that beat is discarded.
+``tlast`` on any other beat, or on a second beat while no frame is open, is ignored.
+Every discarded beat is counted in ``DROPPED_BEATS``, and only whole segments are counted in ``SEGMENTS``.
+
 ``s_axis_tready`` is high only during intake and while the core is out of reset, and a frame's beats are accepted at up to one a cycle.
 From the 513th segment of a frame on, segments are accepted and dropped, and the overflow flag is set.
 ``s_axis_tready`` is low from the end of a frame until the frame has been drawn.
+
+Frame cut by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset empties fetch, the pipeline and the buckets.
+The segments of the open frame that were accepted before the reset are lost and never drawn.
+The host does not restart the frame. It goes on sending where it was, and fetch takes the rest as follows:
+
+- If a first beat had been accepted and its second beat had not, that second beat finds no first beat held and is discarded. ``DROPPED_BEATS`` then reads 1. If the reset fell between two segments, nothing is discarded and it reads 0.
+- The segments after that, up to the one whose second beat carries ``tlast``, form a frame of their own and are drawn in full. ``SEGMENTS`` counts them from 0, and ``FRAMES`` counts the frame once its last stripe is drawn.
+- That frame takes ``N`` from ``CONTROL`` when its first beat is accepted. The reset returns ``CONTROL`` to 64 stripes, so the frame is drawn with 64 stripes unless the host has written ``CONTROL`` again by then.
+- If the discarded second beat carries ``tlast``, no frame is open, so nothing more of the cut frame is drawn, and the next first beat opens the next frame.
+
+A core reset after the last beat of a frame, during render or drain, loses that frame, and the host holds nothing more of it.
+The next frame is taken whole.
+The host reads ``DROPPED_BEATS`` and ``SEGMENTS`` over the register ring. Both start from 0 at the reset.
 
 Stripe stream
 -------------
@@ -204,7 +242,7 @@ The node carries out the access, puts the read data (or, for a write, the writte
    * - 0x01
      - Done: the access landed, and a read's data is in the frame
    * - 0x02
-     - Not accepted: the core was in reset, the previous access had not finished, or the core did not answer by the time byte 4 was sent. The access did not land, except that a core reset after the core took the access leaves a correction write in the table (see One-sided resets)
+     - Not accepted: the core was in reset, the previous access had not finished, the core did not answer by the time byte 4 was sent, or an odd correction word found the staging register empty (see Correction writes). The access did not land, except that a core reset after the core took the access leaves a correction write in the table (see One-sided resets)
    * - other
      - Passed on unchanged from a frame that was not addressed to this node
 
@@ -221,11 +259,12 @@ An access that meets a reset of one side lands whole or not at all.
 - A core reset before the core has seen the request gives status 0x02, and nothing lands.
 - A core reset after the core has carried out the access and before its acknowledge reaches the node gives status 0x02 too.
   A register write is then cleared by the reset anyway. A correction write stays in the table, since the reset keeps corrections.
-- A core reset never splits the two table writes of a correction pair: once the even word is written, the odd word follows in the next cycle.
-- A core reset clears the staging register. A host that was between the two words of a pair when the core was reset sends both again, because the odd word alone would otherwise be written by itself.
+- A core reset never splits the two table writes of a correction pair. Once the even word's write has started, the odd word follows in the next cycle.
+  The table's write port is driven from registers without reset, so a reset that asserts near a clock edge cannot disturb a write under way. The reset takes effect there at the next clock edge, after a pair that had started.
+- A core reset empties the staging register. An odd word written before the next even word is refused with status 0x02, nothing lands, and a read-back returns the die's two words as they were. A host that was between the two words of a pair when the core was reset therefore sends both again.
 - The core ignores requests for 40 cycles after its reset ends. A frame that starts after the reset has ended raises its request later than that and is served normally, also in the first ring cycle after either reset ends.
 - After scan shift the correction table must be written again.
-- After a core reset the host restarts its segment stream at the first beat of a frame. Fetch takes the first beat that it accepts after the reset as the first beat of a segment, so a second beat that the host still holds from before the reset would be paired with the wrong one.
+- What a core reset does to the segment stream is given under Frame cut by a core reset.
 
 Registers
 ---------
@@ -286,6 +325,11 @@ Reads of an address that is not listed return 0, and writes to it are ignored, b
      - RO, write clears
      - 0
      - Cycles from the first span that reached the accumulator to the last word that it wrote, inclusive
+   * - 0x0009
+     - ``DROPPED_BEATS``
+     - RO, write clears
+     - 0
+     - Beats of the segment stream that fetch discarded, up to 65535
    * - 0x0100 to 0x01FF
      - ``CORRECTION``
      - RW
@@ -302,7 +346,9 @@ Correction writes
 A die's correction changes whole.
 A write to an even word ``2d`` is held in a staging register and does not reach the table.
 A write to the odd word ``2d + 1`` then writes the staged word to ``2d`` and the new word to ``2d + 1`` in two back-to-back cycles, while fetch is held.
-A write to an odd word whose even word was not the last one staged writes the odd word alone.
+A write to an odd word while the staging register holds another die's even word writes the odd word alone.
+A write to an odd word while the staging register is empty is refused with status 0x02. Nothing lands in the table, and a read-back returns both words of the die as they were.
+The staging register is empty after a core reset, and holds the last even word written from then on, also after its pair has been written.
 Reads return the table, never the staging register.
 Fetch reads a die's two words as a pair, so each segment is moved either by the whole old correction or by the whole new one, even when its die's correction is rewritten while its segments stream in.
 
@@ -339,3 +385,9 @@ Ordering where requests meet
      - Applies from the next frame
    * - A counter write that clears while the counter counts
      - The clear wins in that cycle
+   * - A core reset while a correction pair is written
+     - The pair lands whole, or not at all if its even word's write had not started
+   * - An odd correction word after a core reset, before any even word
+     - Refused with status 0x02, and the table is unchanged
+   * - A core reset between the two beats of a segment
+     - The segment is lost, and its second beat is discarded and counted when it arrives

@@ -252,11 +252,14 @@ Fetch
 Fetch pairs the beats of the segment stream and reads the two correction words of the segment's die through port 1 of the correction macro, in two consecutive cycles.
 It counts the segments of the frame.
 From the 513th on, segments are accepted and dropped, and the overflow flag is set.
-The second beat of a pair ends the frame when ``tlast`` is set. ``tlast`` on a first beat is ignored, and ``tkeep`` is not checked.
+It takes each beat's place in a segment from ``tkeep`` (0xFF for a first beat, 0x0F for a second), so after a core reset it finds the next whole segment by itself.
+A beat that ends up in no segment is discarded and counted. The rules for it and for ``tlast`` are in the interface description, section Segment stream.
 The stripe count ``N`` is taken from the control register when the first beat of a frame is accepted and holds for the whole frame.
 
 The register file writes a correction pair only while fetch grants it the table.
 Fetch grants it between pairs of reads and issues no read while the grant stands, so it never reads a word that port 0 writes in that cycle, and never pairs an old word with a new one.
+Port 0 is driven from registers without reset.
+The register that starts the even word's write also starts the odd word's write in the next cycle, so a core reset that asserts during a pair neither disturbs a write near a clock edge nor splits the pair.
 
 Sorter and buckets
 ~~~~~~~~~~~~~~~~~~
