@@ -97,7 +97,7 @@ Second reading
    * - S3
      - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.
      - serious
-     - Settled in the specification: after a core reset the host restarts its segment stream at the start of a frame. Beat alignment from ``tkeep`` is not built, and the item stands in the pending list.
+     - Fixed. Fetch takes a beat's place in its segment from ``tkeep`` (0xFF first, 0x0F second), so the host goes on sending after a core reset. A second beat with no first beat held is discarded and counted in ``DROPPED_BEATS``, and its ``tlast`` still ends an open frame. A beat with any other ``tkeep`` is discarded and counted, and a held first beat stays. The interface states what of a frame cut by a core reset is lost and what is drawn.
      - None yet in the top-level bench. The fetch unit's own tests reset between the beats of a segment.
    * - S4
      - A core reset after the core has written a correction and before its acknowledge reaches the node makes the node report not accepted for a write that landed.

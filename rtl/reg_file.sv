@@ -29,6 +29,7 @@ module reg_file (
     input  logic        drain_busy,
     input  logic        frame_start,
     input  logic        overflow_pulse,
+    input  logic        drop_beat,
     input  logic [15:0] segment_count,
     input  logic        drop_degenerate,
     input  logic        drop_outside,
@@ -49,6 +50,7 @@ module reg_file (
   localparam logic [15:0] ADDR_FRAMES       = 16'h0006;
   localparam logic [15:0] ADDR_MERGED_WORDS = 16'h0007;
   localparam logic [15:0] ADDR_MERGE_CYCLES = 16'h0008;
+  localparam logic [15:0] ADDR_BEATS        = 16'h0009;
 
   typedef enum logic [2:0] {
     WAIT_LOW,                            // request must fall before the next one is taken
@@ -83,6 +85,7 @@ module reg_file (
   logic [31:0] dropped_degenerate;
   logic [31:0] dropped_outside;
   logic [31:0] frames;
+  logic [15:0] dropped_beats;
 
   // REQUEST SYNCHRONIZER
   // It leaves reset showing a high request, so a request that is already up when the
@@ -226,6 +229,7 @@ module reg_file (
       ADDR_FRAMES:       register_value = frames;
       ADDR_MERGED_WORDS: register_value = merged_words;
       ADDR_MERGE_CYCLES: register_value = merge_cycles;
+      ADDR_BEATS:        register_value = {16'd0, dropped_beats};
       default:           register_value = '0;
     endcase
   end
@@ -277,10 +281,12 @@ module reg_file (
   logic [32:0] degenerate_next;
   logic [32:0] outside_next;
   logic [32:0] frames_next;
+  logic [16:0] beats_next;
 
   assign degenerate_next = {1'b0, dropped_degenerate} + 33'd1;
   assign outside_next    = {1'b0, dropped_outside} + 33'd1;
   assign frames_next     = {1'b0, frames} + 33'd1;
+  assign beats_next      = {1'b0, dropped_beats} + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,6 +294,7 @@ module reg_file (
       dropped_degenerate <= '0;
       dropped_outside    <= '0;
       frames             <= '0;
+      dropped_beats      <= '0;
       perf_clear         <= 1'b0;
     end else begin
       if (reg_write && req_addr == ADDR_STATUS && req_wdata[3]) begin
@@ -310,6 +317,12 @@ module reg_file (
 
       if (frame_done && !frames_next[32]) begin
         frames <= frames_next[31:0];
+      end
+
+      if (reg_write && req_addr == ADDR_BEATS) begin
+        dropped_beats <= '0;
+      end else if (drop_beat && !beats_next[16]) begin
+        dropped_beats <= beats_next[15:0];
       end
 
       perf_clear <= reg_write && (req_addr == ADDR_MERGED_WORDS || req_addr == ADDR_MERGE_CYCLES);

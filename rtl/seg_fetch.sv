@@ -20,6 +20,7 @@ module seg_fetch (
     output logic [5:0]  frame_stripes_m1,    // taken at the first beat of a frame
     output logic [15:0] segment_count,
     output logic        overflow_pulse,
+    output logic        drop_beat,           // pulse: a beat discarded
 
     // CORRECTION READ, PORT 1 OF THE TABLE
     output logic        corr_rd_en,
@@ -46,51 +47,69 @@ module seg_fetch (
   // Ready is a register, so it rises only while the held segments have room for every beat
   // that can still arrive before it falls.
   logic        accept;
+  logic        port_first;
+  logic        port_second;
   logic        closing;
   logic        closed;
   logic        closed_next;
-  logic        port_second;         // the next beat at the port is a second beat
   logic        room;
   logic        beat_valid;
+  logic        beat_first;
   logic        beat_second;
   logic        beat_last;
   logic [63:0] beat_data;
   logic [2:0]  held_beats;
   logic        issue;
+  logic        frame_open;
+  logic        take_first;
 
+  // A second beat with tlast closes intake only while a frame is open, counting a first beat
+  // that opens the frame from the beat register in this cycle.
   assign accept      = s_axis_tvalid & s_axis_tready;
-  assign closing     = accept & port_second & s_axis_tlast;
+  assign port_first  = s_axis_tkeep == 8'hFF;
+  assign port_second = s_axis_tkeep == 8'h0F;
+  assign closing     = accept & port_second & s_axis_tlast & (frame_open | take_first);
   assign closed_next = (closed | closing) & ~intake_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
       closed        <= 1'b0;
-      port_second   <= 1'b0;
       beat_valid    <= 1'b0;
     end else begin
       s_axis_tready <= intake_open & ~closed_next & room;
       closed        <= closed_next;
-      port_second   <= port_second ^ accept;
       beat_valid    <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
+    beat_first  <= port_first;
     beat_second <= port_second;
     beat_last   <= s_axis_tlast;
     beat_data   <= s_axis_tdata;
   end
 
   // FRAME COUNT
-  logic frame_open;
+  // A second beat with no first beat held is discarded, but its tlast still ends an open frame.
+  // It then goes on as a dropped segment that carries only the frame's end.
+  logic held_half;                     // first beat held, second pending
+  logic take_second;
   logic first_beat;
   logic pair_done;
+  logic end_alone;
+  logic held_push;
+  logic discard;
   logic drop;
 
-  assign first_beat = beat_valid & ~beat_second & ~frame_open;
-  assign pair_done  = beat_valid & beat_second;
-  assign drop       = segment_count >= 16'(LIST_SIZE);
+  assign take_first  = beat_valid & beat_first;
+  assign take_second = beat_valid & beat_second;
+  assign first_beat  = take_first & ~frame_open;
+  assign pair_done   = take_second & held_half;
+  assign end_alone   = take_second & ~held_half & beat_last & frame_open;
+  assign held_push   = pair_done | end_alone;
+  assign discard     = (take_first & held_half) | (beat_valid & ~beat_first & ~pair_done);
+  assign drop        = segment_count >= 16'(LIST_SIZE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,18 +118,20 @@ module seg_fetch (
       frame_stripes_m1 <= 6'h3F;
       segment_count    <= '0;
       overflow_pulse   <= 1'b0;
+      drop_beat        <= 1'b0;
     end else begin
       frame_start    <= first_beat;
       overflow_pulse <= pair_done & drop;
+      drop_beat      <= discard;
       if (first_beat) begin
         frame_open       <= 1'b1;
         frame_stripes_m1 <= control_stripes_m1;
         segment_count    <= '0;
-      end else if (pair_done) begin
+      end else if (take_second) begin
         if (beat_last) begin
           frame_open <= 1'b0;
         end
-        if (segment_count != 16'hFFFF) begin
+        if (held_half && segment_count != 16'hFFFF) begin
           segment_count <= segment_count + 16'd1;
         end
       end
@@ -125,7 +146,6 @@ module seg_fetch (
   logic        held_write;
   logic        held_read;
   logic [1:0]  held_count;
-  logic        held_half;              // first beat written, second pending
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,30 +154,35 @@ module seg_fetch (
       held_count <= '0;
       held_half  <= 1'b0;
     end else begin
-      if (beat_valid) begin
-        held_half <= ~beat_second;
+      if (take_first) begin
+        held_half <= 1'b1;
+      end else if (take_second) begin
+        held_half <= 1'b0;
       end
-      if (pair_done) begin
+      if (held_push) begin
         held_write <= ~held_write;
       end
       if (issue) begin
         held_read <= ~held_read;
       end
-      held_count <= held_count + 2'(pair_done) - 2'(issue);
+      held_count <= held_count + 2'(held_push) - 2'(issue);
     end
   end
 
+  // A first beat that replaces a held one overwrites it in place.
   always_ff @(posedge clk) begin
-    if (beat_valid & ~beat_second) begin
+    if (take_first) begin
       held_low[held_write] <= beat_data;
     end
-    if (pair_done) begin
+    if (held_push) begin
       held_high[held_write] <= beat_data[19:0];
       held_last[held_write] <= beat_last;
-      held_drop[held_write] <= drop;
+      held_drop[held_write] <= drop | end_alone;
     end
   end
 
+  // A discarded second beat that ends the frame takes a whole entry for one beat. That is safe,
+  // because no beat follows it before ready falls.
   assign held_beats = {held_count, 1'b0} + 3'(held_half) + 3'(beat_valid);
   assign room       = held_beats + 3'(s_axis_tready) + 3'd1 <= 3'(2 * HELD_DEPTH) + {issue, 1'b0};
 

@@ -84,6 +84,7 @@ module trace_renderer #(
   logic [5:0]  frame_stripes_m1;
   logic [15:0] segment_count;
   logic        overflow_pulse;
+  logic        drop_beat;
   logic        drop_degenerate;
   logic        drop_outside;
 
@@ -182,6 +183,7 @@ module trace_renderer #(
       .frame_stripes_m1  (frame_stripes_m1),
       .segment_count     (segment_count),
       .overflow_pulse    (overflow_pulse),
+      .drop_beat         (drop_beat),
       .corr_rd_en        (corr_rd_en),
       .corr_rd_addr      (corr_rd_addr),
       .corr_rd_data      (corr_rd_data),
@@ -382,6 +384,7 @@ module trace_renderer #(
       .drain_busy        (drain_busy),
       .frame_start       (frame_start),
       .overflow_pulse    (overflow_pulse),
+      .drop_beat         (drop_beat),
       .segment_count     (segment_count),
       .drop_degenerate   (drop_degenerate),
       .drop_outside      (drop_outside),

@@ -74,12 +74,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before scan and held for the whole test, and held low in functional operation."
 
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tkeep"]
-reason = "The segment stream's tkeep is not checked: the second beat of a segment is told by its place in the pair."
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
