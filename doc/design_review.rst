@@ -87,7 +87,7 @@ Second reading
    * - S1
      - A core reset between the two writes of a correction pair keeps the new even word with the old odd one. A reset that clears the staged even word before the odd word arrives lets the odd word be written alone. An asynchronous reset of the flops that drive the table's port can also disturb a write near a clock edge.
      - serious
-     - The first case is fixed: the odd write follows the even one from a flop without reset. The second and third stay open: an odd word without its staged even word is still written alone, and the table's port is still driven from flops with asynchronous reset. Both stand in the pending list.
+     - Fixed. Port 0 of the table is driven from flops without reset, so a core reset reaches it only at a clock edge, and the flop that starts the even word's write also starts the odd word's in the next cycle. A core reset empties the staging register, and an odd word that finds it empty is refused with status 0x02 and leaves the table unchanged.
      - ``core_reset`` (reset at every cycle across a pair write, no torn pair). The other two cases have no test yet.
    * - S2
      - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary. The first tree's mean arrival (4.29 ns) was later than theirs, and the spine's (2.78 ns) is earlier.

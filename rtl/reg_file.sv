@@ -71,7 +71,6 @@ module reg_file (
   logic        write_odd;
   logic        pair_ready;
   logic [1:0]  read_delay;
-  logic        table_read_issue;
   logic        answer_now;
   logic        update;
   logic        gated_clk;
@@ -141,10 +140,14 @@ module reg_file (
           end
         end
 
+        // An odd word with nothing staged gets no acknowledge, so the node reports it not
+        // accepted when byte 4 leaves.
         IDLE: begin
           if (table_read) begin
             read_delay <= 2'd2;
             state      <= TABLE_READ;
+          end else if (write_odd && !staged_valid) begin
+            state <= WAIT_LOW;
           end else if (write_odd) begin
             corr_wr_req <= 1'b1;
             state       <= pair_ready ? WRITE_EVEN : WRITE_ODD;
@@ -192,30 +195,25 @@ module reg_file (
 
   // CORRECTION PORT
   // Reads go straight to port 0. Writes wait for the grant, which keeps fetch off the
-  // table, and the pair lands in the first two granted cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_read_issue <= 1'b0;
-    end else begin
-      table_read_issue <= table_read;
-    end
-  end
-
-  // ODD WORD AFTER THE EVEN ONE
-  // This flop has no reset, so that a core reset between the two writes of a pair cannot
-  // stop the odd word and leave the die with half a correction. Fetch is held in reset or
-  // idle for more than one cycle after a reset, and the ring bundle holds while the node
-  // still waits for its acknowledge, so the late write meets neither.
-  logic odd_pending;
+  // table, and the pair lands in the two cycles after the first granted one.
+  // The port is driven from flops without reset, so a core reset reaches it only at a clock
+  // edge, and port_even also starts the odd word, so a pair that has started finishes. Fetch
+  // is held in reset or idle for more than one cycle after a reset, and the ring bundle holds
+  // while the node still waits for its acknowledge, so the late write meets neither.
+  logic port_read;
+  logic port_even;
+  logic port_odd;
 
   always_ff @(posedge clk) begin
-    odd_pending <= state == WRITE_EVEN && corr_wr_gnt;
+    port_read <= table_read;
+    port_even <= state == WRITE_EVEN && corr_wr_gnt;
+    port_odd  <= (state == WRITE_ODD && corr_wr_gnt) || port_even;
   end
 
-  assign corr_p0_we    = state == WRITE_EVEN || state == WRITE_ODD || odd_pending;
-  assign corr_p0_en    = table_read_issue || (corr_p0_we && corr_wr_gnt) || odd_pending;
-  assign corr_p0_addr  = state == WRITE_EVEN ? {staged_die, 1'b0} : req_addr[7:0];
-  assign corr_p0_wdata = state == WRITE_EVEN ? staged_word : req_wdata;
+  assign corr_p0_en    = port_read || port_even || port_odd;
+  assign corr_p0_we    = port_even || port_odd;
+  assign corr_p0_addr  = port_even ? {staged_die, 1'b0} : req_addr[7:0];
+  assign corr_p0_wdata = port_even ? staged_word : req_wdata;
 
   // READ DATA
   always_comb begin
