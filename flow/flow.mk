@@ -7,7 +7,7 @@ LAYOUT_BLOCK  := flow/$(DESIGN)
 LAYOUT_CONFIG := $(LAYOUT_BLOCK)/config.tcl
 LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
 LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(TECH_VIEWS)
-LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
+LAYOUT_COMMON  = $(LAYOUT_CONFIG) flow/session.tcl $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95
@@ -27,9 +27,9 @@ views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 $(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl \
     $(LAYOUT_BLOCK)/macros.tcl $(LAYOUT_BLOCK)/pins.tcl $(NETLIST)
 $(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/endpoint_slack.tcl \
-    $(wildcard $(LAYOUT_BLOCK)/place_regions.tcl) $(LAYOUT)/floorplan.odb
-$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl $(wildcard $(LAYOUT_BLOCK)/clock.tcl) flow/clock_balance.tcl \
-    scripts/clock_report.tcl \
+    $(wildcard $(LAYOUT_BLOCK)/place_regions.tcl $(LAYOUT_BLOCK)/route_regions.tcl) $(LAYOUT)/floorplan.odb
+$(LAYOUT)/cts.inputs: $(LAYOUT_COMMON) flow/cts.tcl $(wildcard $(LAYOUT_BLOCK)/clock.tcl $(LAYOUT_BLOCK)/route_regions.tcl) flow/clock_balance.tcl \
+    scripts/clock_report.tcl scripts/endpoint_slack.tcl \
     $(LAYOUT)/place.odb
 $(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(wildcard $(LAYOUT_BLOCK)/route_regions.tcl) \
     scripts/clock_report.tcl scripts/endpoint_slack.tcl \
@@ -116,9 +116,31 @@ grt-overflow: $(LAYOUT)/grt.odb
 	grep -h "^ROUTE global overflow" $(LAYOUT)/grt.log
 	grep -q "^ROUTE global overflow on 0 gcell edges" $(LAYOUT)/grt.log
 
-rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/final.odb
-	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/grt_slack.tsv --extracted $(LAYOUT)/final_slack.tsv
+# SLACK ON SIGN-OFF'S PARASITICS
+# OpenROAD's extraction with the kit's maximum rules, as sign-off reads it, on the detailed routes
+# (the netlist of global route) and on the final layout.
+EXTRACT_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-stage-margins: $(LAYOUT)/final.odb
-	python3 scripts/stage_margins.py --extracted $(LAYOUT)/final_slack.tsv \
+$(LAYOUT)/drt_ss_100C_1v60.spef: $(LAYOUT)/drt.odb scripts/extract_rc.tcl
+	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/drt.def LAYER_RC=$(TECH)/layer_rc_max.tcl RULES=$(EXTRACT_MAX) SPEF_FILE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/extract_rc.tcl > $(LAYOUT)/drt_extract.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/drt_extract.log; exit 1; }
+
+# The flow's own mode on the detailed routes, to compare with its global-route estimate, and the
+# functional mode on the final layout, against which each stage's loss is counted.
+$(LAYOUT)/drt_extracted_slack.tsv: $(LAYOUT)/drt_ss_100C_1v60.spef scripts/extracted_slack.tcl scripts/endpoint_slack.tcl
+	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/drt.def SPEF_FILE=$< SDC_FILES="$(LAYOUT_SDC)" TIMING_MODE=flow SLACK_FILE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/extracted_slack.tcl > $(LAYOUT)/drt_slack.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/drt_slack.log; exit 1; }
+
+$(LAYOUT)/final_extracted_slack.tsv: $(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef scripts/extracted_slack.tcl scripts/endpoint_slack.tcl
+	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/final.def SPEF_FILE=$< SDC_FILES="$(LAYOUT_SDC)" TIMING_MODE=func SLACK_FILE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/extracted_slack.tcl > $(LAYOUT)/final_extracted.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/final_extracted.log; exit 1; }
+
+rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/drt_extracted_slack.tsv
+	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/grt_slack.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv
+
+stage-margins: $(LAYOUT)/final_extracted_slack.tsv
+	python3 scripts/stage_margins.py --config $(LAYOUT_CONFIG) --extracted $< \
 	    $(foreach stage,place cts grt,--stage $(stage)=$(LAYOUT)/$(stage)_slack.tsv)

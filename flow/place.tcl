@@ -38,6 +38,7 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation $tie_separation
 estimate_parasitics -placement
 repair_design
+estimate_on_global_routes
 repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 
@@ -47,7 +48,7 @@ improve_placement
 check_placement -verbose
 
 # STAGE CHECKS
-estimate_parasitics -placement
+estimate_on_global_routes
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

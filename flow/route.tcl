@@ -21,16 +21,7 @@ if {$route_stage eq "grt"} {
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
-  # The adjustments keep room on the lower layers for pin access and are read by the
-  # router alone: given before placement, the placer would swell its cells by them.
-  foreach layer [array names layer_adjustment] {
-    set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
-  }
-
-  # Region adjustments of the block, on top of the layer adjustments
-  if {[file exists $block_dir/route_regions.tcl]} {
-    source $block_dir/route_regions.tcl
-  }
+  set_route_adjustments
   global_route -allow_congestion -verbose
   estimate_parasitics -global_routing
 

@@ -8,8 +8,8 @@ def read_slack(path):
     with open(path) as table:
         next(table)
         for line in table:
-            endpoint, value = line.rstrip("\n").split("\t")
-            slack[endpoint] = float(value)
+            fields = line.rstrip("\n").split("\t")
+            slack[fields[0]] = float(fields[1])
     return slack
 
 
