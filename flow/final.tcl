@@ -1,47 +1,5 @@
 source $::env(DESIGN_CONFIG)
 
-set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
-
-# The hand-off constraints drop set_driving_cell: a timing model written with it counts
-# the clock port's driver into every arc.
-proc write_model_constraints {path} {
-  global sdc_files
-  set output [open $path w]
-  foreach sdc $sdc_files {
-    set input [open $sdc]
-    foreach line [split [read $input] \n] {
-      if {![regexp {^\s*set_driving_cell} $line]} {
-        puts $output $line
-      }
-    }
-    close $input
-  }
-  close $output
-}
-
-# TIMING MODEL OF ONE CORNER
-if {$view_corner ne ""} {
-  foreach corner $corners {
-    if {$corner_name($corner) eq $view_corner} {
-      set model_corner $corner
-    }
-  }
-  read_db $layout_dir/final.odb
-  define_corners $model_corner
-  read_liberty -corner $model_corner $corner_lib($model_corner)
-  foreach lib $sram_libs {
-    read_liberty -corner $model_corner $lib
-  }
-  set ::clock_tree_built 1
-  write_model_constraints $layout_dir/model_$view_corner.sdc
-  read_sdc $layout_dir/model_$view_corner.sdc
-  set_propagated_clock [all_clocks]
-  read_spef -corner $model_corner $layout_dir/${design}_$view_corner.spef
-  write_timing_model -corner $model_corner -library_name ${design}_$view_corner \
-    $layout_dir/${design}_$view_corner.lib
-  exit 0
-}
-
 open_stage limits
 
 # FILL
@@ -101,6 +59,4 @@ foreach net [list $power_net $ground_net] {
 # HAND-OFF
 set physical_cells [concat $fill_cells $tap_cell $decap_cells]
 write_verilog -remove_cells $physical_cells $layout_dir/final.v
-write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
 save_stage final
-write_sdc $layout_dir/$design.sdc

@@ -9,7 +9,6 @@ LAYOUT_TECH    = $(TECH_FILES) $(TECH)/layer_rc_min.tcl $(TECH_VIEWS)
 LAYOUT_COMMON  = $(LAYOUT_CONFIG) $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
-VIEW_CORNERS  := ss_100C_1v60 ff_n40C_1v95
 
 .PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation stage-margins layout-force
 
@@ -20,7 +19,6 @@ grt: $(LAYOUT)/grt.odb
 route: $(LAYOUT)/drt.odb
 eco: $(LAYOUT)/eco.odb
 final: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
-views: final $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).lib)
 
 # STAGE INPUTS
 $(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl $(NETLIST)
@@ -76,20 +74,7 @@ $(LAYOUT)/limits.odb: $(LAYOUT)/limits.inputs
 $(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
 	$(call layout_stage,final,,flow/final.tcl)
 
-# HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, with that corner alone.
-$(LAYOUT)/$(DESIGN)_%.lib: $(LAYOUT)/final.odb
-	$(call layout_stage,model_$*,VIEW_CORNER=$*,flow/final.tcl)
-
-# Cells and SRAMs come in from the kit's GDS, and pin shapes are copied from datatype 16
-# to 20 so that wires of the chip meet them.
-$(LAYOUT)/final.gds: $(LAYOUT)/final.odb scripts/gds_merge.py
-	klayout -zz -r scripts/gds_merge.py -rd def_file=$(LAYOUT)/final.def -rd output=$@ \
-	    -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-	    -rd lefs="$(shell sed -n 's/^set \(tech_lef\|cell_lef\|sram_lefs\) //p' $(TECH)/tech.tcl | tr -d '{}')" \
-	    -rd gds="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_*_32x*.gds)" \
-	    > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
-	tail -3 $(LAYOUT)/gds.log
+include flow/views.mk
 
 # REPORTS
 LAYOUT_PICTURE_DEF ?= $(lastword $(wildcard $(addprefix $(LAYOUT)/,floorplan.def place.def cts.def grt.def drt.def final.def)))
