@@ -60,21 +60,38 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Host fetch and the formatter clock their port registers from 3.5 ns trees on the block's
+# clock root, so they launch and capture later than the block's mean arrival. Each stream's
+# inputs get that offset on top of their budget and its outputs must hold for that long, while
+# no credit is taken for it. The offset is the neighbours' latest arrival less the block's mean
+# under the early derate, at each corner, and the integration notes derive it. It is a figure
+# and not a virtual clock because the flow times both corners in one session, where a clock
+# has one latency, and the neighbours' latency differs by corner.
+set neighbour_offset [dict create ss_100C_1v60 0.86 tt_025C_1v80 0.49 ff_n40C_1v95 0.33]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set setup_offset [dict get $neighbour_offset $::env(SIGNOFF_CORNER)]
+    set hold_offset $setup_offset
+} else {
+    # The flow takes each where it binds, setup at the slow corner and hold at the fast one.
+    set setup_offset [dict get $neighbour_offset ss_100C_1v60]
+    set hold_offset [dict get $neighbour_offset ff_n40C_1v95]
+}
+
 # SEGMENT STREAM
 set segment_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast}]
 set segment_outputs [get_ports s_axis_tready]
-set_input_delay {*}$core_outside -max 5.3 $segment_inputs
+set_input_delay {*}$core_outside -max [expr {5.3 + $setup_offset}] $segment_inputs
 set_input_delay {*}$core_outside -min 0.0 $segment_inputs
 set_output_delay {*}$core_outside -max 5.3 $segment_outputs
-set_output_delay {*}$core_outside -min 0.0 $segment_outputs
+set_output_delay {*}$core_outside -min [expr {-$hold_offset}] $segment_outputs
 
 # STRIPE STREAM
 set stripe_inputs [get_ports m_axis_tready]
 set stripe_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*]}]
-set_input_delay {*}$core_outside -max 6.7 $stripe_inputs
+set_input_delay {*}$core_outside -max [expr {6.7 + $setup_offset}] $stripe_inputs
 set_input_delay {*}$core_outside -min 0.0 $stripe_inputs
 set_output_delay {*}$core_outside -max 6.7 $stripe_outputs
-set_output_delay {*}$core_outside -min 0.0 $stripe_outputs
+set_output_delay {*}$core_outside -min [expr {-$hold_offset}] $stripe_outputs
 
 # REGISTER RING
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
