@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/reports.mk
 
 # SIGN-OFF
 # Every run of the sign-off command empties its own folder, so each one gets its own.
