@@ -92,8 +92,8 @@ Second reading
    * - S2
      - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary. The first tree's mean arrival (4.29 ns) was later than theirs, and the spine's (2.78 ns) is earlier.
      - serious
-     - Open. The constraints still count the budgets from the block's mean arrival with a minimum delay of 0. With the spine, a neighbour at 3.5 ns launches 0.72 ns after that reference, so setup into the input registers is judged too early by that much, and a neighbour clocked earlier is not checked for hold. The integration notes state the measured arrival, and the item stands in the pending list.
-     - None yet. A minimum input delay of the neighbours' arrival less the block's would show it.
+     - Fixed in the constraints. The stream inputs carry the neighbours' offset on their maximum delay and the stream outputs must hold for it (0.86, 0.49 and 0.33 ns at ss, tt and ff, derived in the integration notes, section Port timing). Against virtual clocks with the neighbours' latency, the signed-off layout met setup and hold at every stream port but two, ``m_axis_tdata[60]`` and ``m_axis_tdata[39]``, short of hold by 0.029 and 0.018 ns at ff (``m_axis_tdata[60]`` by 0.006 ns at tt). Sign-off with the new constraints shows the same miss, which the flow pads in the next layout, so the item stays in the pending list until a layout built with them passes. The integration notes give the delay that the chip must add at ``clk`` to balance the block with its neighbours.
+     - ``make port-timing``, every stream port at ss, tt and ff against the neighbours' clocks, in the run record "Port timing against the neighbours".
    * - S3
      - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.
      - serious
