@@ -4,7 +4,7 @@ BUILD  := build
 CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all sim synth floorplan place cts route final views signoff signoff-record clock-extracted ci clean
+.PHONY: all sim synth floorplan place cts route final views signoff signoff-record ci clean
 
 all: views
 
@@ -20,13 +20,9 @@ include flow/reports.mk
 signoff: views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan_flush sim-xcheck-netlist clock-extracted grt-overflow rc-correlation stage-margins || status=1; \
+	$(MAKE) -k scan_flush sim-xcheck-netlist clock-signoff port-timing grt-overflow rc-correlation stage-margins \
+	    || status=1; \
 	exit $$status
-
-# Insertion and skew on the final stage's extracted wires, as its log reports them.
-clock-extracted: final
-	grep -h "^CLOCK" $(LAYOUT)/final.log
-	! grep -q "^CLOCK FAIL" $(LAYOUT)/final.log
 
 # The same run, which also writes its figures to runs/signoff.csv.
 signoff-record:

@@ -11,10 +11,10 @@ check_placement -verbose
 # Each corner is extracted with its own rules and read back for the reports.
 foreach corner $corners {
   extract_parasitics -ext_model_file $corner_rcx($corner)
-  write_spef $layout_dir/${design}_$corner_name($corner).spef
+  write_spef $layout_dir/final_$corner_name($corner).spef
 }
 foreach corner $corners {
-  read_spef -corner $corner $layout_dir/${design}_$corner_name($corner).spef
+  read_spef -corner $corner $layout_dir/final_$corner_name($corner).spef
 }
 set ::clock_tree_built 1
 read_constraints

@@ -1,12 +1,7 @@
-# EXTRACTED PARASITICS
-# One SPEF a corner from the final DEF, by OpenROAD with the kit's rules and the set-up's cut
-# resistances, as sign-off extracts. The hand-off views read the same files.
+# REPORTS ON SIGN-OFF'S PARASITICS
+# The SPEF of each corner is the hand-off view, OpenROAD's extraction as sign-off's.
 REPORT_THREADS := 4
 REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-RC_RULES       := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-RC_ss_100C_1v60 := max
-RC_tt_025C_1v80 := nom
-RC_ff_n40C_1v95 := min
 REPORT_RUN      = openroad -no_init -no_splash -exit -threads $(REPORT_THREADS)
 REPORT_ENV      = DESIGN_CONFIG=$(LAYOUT_CONFIG) TECH_DIR=$(TECH) SDC_FILES="$(LAYOUT_SDC)" DEF_FILE=$(LAYOUT)/final.def
 
@@ -16,13 +11,6 @@ REPORT_ENV      = DESIGN_CONFIG=$(LAYOUT_CONFIG) TECH_DIR=$(TECH) SDC_FILES="$(L
 $(LAYOUT)/final.def: $(LAYOUT)/final.odb ;
 
 spef: $(foreach corner,$(REPORT_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).spef)
-
-$(LAYOUT)/$(DESIGN)_%.spef: $(LAYOUT)/final.def scripts/extract_rc.tcl $(LAYER_RC)
-	@test -n "$(RC_$*)" || { echo "no extraction rules for corner $*"; exit 1; }
-	TECH_DIR=$(TECH) DEF_FILE=$< SPEF_FILE=$@.partial RULES=$(RC_RULES).$(RC_$*).calibre \
-	    LAYER_RC=$(TECH)/layer_rc_$(RC_$*).tcl $(REPORT_RUN) scripts/extract_rc.tcl > $(LAYOUT)/spef_$*.log 2>&1 \
-	    || { tail -20 $(LAYOUT)/spef_$*.log; exit 1; }
-	mv $@.partial $@
 
 # PORT TIMING
 # The stream ports against clocks that carry host fetch's and the formatter's latency. The slow

@@ -53,8 +53,7 @@ $(LAYOUT)/$(DESIGN).lef: $(LAYOUT)/final.odb flow/views/abstract.tcl $(VIEW_SCRI
 
 # PARASITICS
 # OpenROAD's extraction with the kit's rules and the set-up's cut resistances, the same that
-# sign-off reads. The final stage writes these names from the router's own extraction, so
-# they are written again whenever the final stage has run.
+# sign-off reads. The final stage keeps the router's own extraction under other names.
 $(LAYOUT)/$(DESIGN)_%.spef: $(LAYOUT)/final.def scripts/extract_rc.tcl $(LAYER_RC)
 	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/final.def LAYER_RC=$(TECH)/layer_rc_$(call view_rc,$*).tcl \
 	    RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(call view_rc,$*).calibre \
