@@ -37,6 +37,7 @@
       "+test=correction",
       "+test=ring_reset",
       "+test=core_reset",
+      "+test=core_reset_pair",
       "+test=stalls",
       "+test=narrow",
       "+test=overflow",

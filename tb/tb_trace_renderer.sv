@@ -194,9 +194,15 @@ module tb_trace_renderer;
   int    segment_limit = 32'h7FFF_FFFF;
   int    segment_beats_taken = 0;
   int    frames_ended = 0;
+  int    marked_beat = -1;          // number of a beat whose acceptance a test waits for
+  bit    marked_beat_due = 0;       // that beat is at the port with ready high
+  bit    first_take_pending = 0;
+  int    first_take_edges = 0;      // clock edges from the core reset's release to the first beat taken
 
   always @(negedge clk) begin
     if (segment_take) begin
+      if (first_take_pending) first_take_edges = release_edges;
+      first_take_pending = 0;
       segment_beats_taken = segment_beats_taken + 1;
       if (segment_beats[0].ends_frame) frames_ended = frames_ended + 1;
       void'(segment_beats.pop_front());
@@ -221,6 +227,8 @@ module tb_trace_renderer;
         fail($sformatf("s_axis_tready is high %0d clock edges after the core reset released", release_edges));
     end
     segment_take = s_axis_tvalid && (s_axis_tready === 1'b1);
+    if (rst_n === 1'b0) first_take_pending = 1;
+    if (segment_take && segment_beats_taken == marked_beat) marked_beat_due = 1;
   end
 
   // STRIPE STREAM
@@ -360,6 +368,14 @@ module tb_trace_renderer;
     longint          start;
   } ring_frame_t;
 
+  typedef enum int {
+    PAIR_OLD,
+    PAIR_NEW,
+    PAIR_TORN,
+    PAIR_ODD_ALONE,
+    PAIR_OTHER
+  } pair_result_t;
+
   ring_frame_t ring_frames[$];
   ring_frame_t ring_assembly;
   bit          ring_assembling = 0;
@@ -485,6 +501,7 @@ module tb_trace_renderer;
     int          outside_expected = 0;
     longint      merged_expected = 0;
     bit          overflow_expected = 0;
+    int          discarded_expected = 0;
 
     function automatic void mirror_reset();
       control_value       = 63;
@@ -493,6 +510,7 @@ module tb_trace_renderer;
       outside_expected    = 0;
       merged_expected     = 0;
       overflow_expected   = 0;
+      discarded_expected  = 0;
       staged_valid        = 0;
     endfunction
 
@@ -641,9 +659,9 @@ module tb_trace_renderer;
     int  gap_max = 0;
     bit  odd_beats = 0;
 
-    function automatic expected_frame queue_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
+    // A frame whose beats are already queued, such as the rest of a frame that a core reset cut
+    function automatic expected_frame expect_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
       expected_frame frame;
-      beat_t         beat;
       frame = new();
       frame.number  = frames_queued;
       frame.stripes = stripes;
@@ -658,7 +676,13 @@ module tb_trace_renderer;
       outside_expected    = outside_expected + frame.model.outside;
       merged_expected     = merged_expected + frame.model.image.spans;
       if (frame.model.overflow) overflow_expected = 1;
+      return frame;
+    endfunction
 
+    function automatic expected_frame queue_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
+      expected_frame frame;
+      beat_t         beat;
+      frame = expect_frame(stripes, segments, exact);
       foreach (segments[index]) begin
         beat.data       = segments[index][63:0];
         beat.keep       = odd_beats ? 8'(draw(0, 255)) : 8'hFF;
@@ -704,6 +728,24 @@ module tb_trace_renderer;
     function automatic longint frame_limit(int stripes, int segments);
       return 20000 + 8 * segments + 4000 * stripes;
     endfunction
+
+    // A beat that waits at the port through a core reset is taken at the first edge at which
+    // s_axis_tready can be high again.
+    localparam int FIRST_TAKE_EDGE = 4;
+
+    task automatic check_first_beat(string what);
+      while (rst_n !== 1'b1) @(negedge clk);
+      while (first_take_pending || release_edges == 0) begin
+        @(negedge clk);
+        if (release_edges > 100) begin
+          fail($sformatf("%s: no beat taken in 100 cycles after the core reset", what));
+          return;
+        end
+      end
+      if (first_take_edges != FIRST_TAKE_EDGE)
+        fail($sformatf("%s: the first beat after the core reset was taken at clock edge %0d after the release, not %0d",
+                       what, first_take_edges, FIRST_TAKE_EDGE));
+    endtask
 
     task automatic core_reset(real hold_ns);
       #(core_period * 0.3);
@@ -1477,6 +1519,49 @@ module tb_trace_renderer;
       end
     endtask
 
+    // A frame of the given size streams in, and the core is reset in the cycle after the first
+    // (split) or the second beat (between) of segment `cut` is taken. Its remaining beats wait at
+    // the port through the reset and form a frame of CONTROL's reset size. A frame of `next_stripes`
+    // follows. Every frame is checked against the model.
+    task automatic reset_in_stream(int stripes, int count, int cut, bit split, int next_stripes);
+      logic [95:0] segments[$];
+      logic [95:0] rest[$];
+      int          first;
+      int          rest_stripes;
+      int          rest_count;
+
+      if (segment_beats.size() != 0) fail("bench error: beats still wait before a reset in the stream");
+      set_stripes(stripes);
+      for (int index = 0; index < count; index++) segments.push_back(random_segment(stripes, 3));
+      first = segment_beats_taken;
+      gap_max = 2;
+      send_frame(stripes, segments);
+      gap_max = 0;
+
+      marked_beat_due = 0;
+      marked_beat = first + 2 * cut + (split ? 0 : 1);
+      wait (marked_beat_due);
+      marked_beat = -1;
+      marked_beat_due = 0;
+      @(posedge clk);
+      core_reset(3 * core_period);
+      if (split) discarded_expected = discarded_expected + 1;
+
+      rest_stripes = control_value + 1;
+      for (int index = cut + 1; index < count; index++) rest.push_back(segments[index]);
+      void'(expect_frame(rest_stripes, rest));
+      check_first_beat(split ? "second beat held through a reset" : "first beat held through a reset");
+
+      // Applies from the frame after the rest, whose first beat is in by now
+      while (segment_beats_taken < first + 2 * cut + 4) @(negedge clk);
+      set_stripes(next_stripes);
+      segments.delete();
+      for (int index = 0; index < 50; index++) segments.push_back(random_segment(next_stripes, 3));
+      send_frame(next_stripes, segments);
+      wait_done(frame_limit(rest_stripes, count) + frame_limit(next_stripes, 50), "frames after a reset in the stream");
+      check_counters();
+    endtask
+
     // Core resets in mid-render, across the handshake of a write, and as an access arrives.
     task automatic test_core_reset();
       logic [95:0]     segments[$];
@@ -1567,21 +1652,11 @@ module tb_trace_renderer;
                outcomes[0], outcomes[1], outcomes[2]);
       if (outcomes[1] == 0) $display("core reset across a pair write: no reset fell between the write and its acknowledge");
 
-      // An even word that a reset refused is not staged, so the odd word after it is written alone
-      write_correction(PAIR_DIE + 1, 32'(next_random()), 32'(next_random()));
-      data[0] = correction_table[2*(PAIR_DIE+1)];
-      data[1] = ~correction_table[2*(PAIR_DIE+1)+1];
-      write_across_reset(REG_CORRECTION + 16'(2 * (PAIR_DIE + 1)), ~data[0], last_missed - 6, 0, status);
-      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("write cut by a reset %0d cycles into its frame: status %h", last_missed - 6, status));
-      repeat (40) @(negedge ring_clk);
-      ring_write(REG_CORRECTION + 16'(2 * (PAIR_DIE + 1) + 1), data[1]);
-      check_correction(PAIR_DIE + 1);
+      // Reset between the two beats of a segment in mid-intake
+      reset_in_stream(3, 120, 50, 1, 3);
 
-      // Nothing is staged after a reset, so an odd word is written alone
-      core_reset(3 * core_period);
-      repeat (10) @(negedge ring_clk);
-      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100);
-      check_correction(2);
+      // Reset between two segments in mid-intake
+      reset_in_stream(2, 90, 30, 0, 2);
 
       // A full frame from swept coverage and kept corrections
       wait_sweep();
@@ -1592,6 +1667,235 @@ module tb_trace_renderer;
       wait_done(frame_limit(2, 60), "frame after the core resets");
       check_counters();
     endtask
+
+    // CORRECTION PAIRS ACROSS CORE RESETS
+    function automatic pair_result_t pair_result(logic [31:0] data[2], logic [31:0] old_pair[2], logic [31:0] new_pair[2]);
+      if (data[0] === new_pair[0] && data[1] === new_pair[1]) return PAIR_NEW;
+      if (data[0] === old_pair[0] && data[1] === old_pair[1]) return PAIR_OLD;
+      if (data[0] === new_pair[0] && data[1] === old_pair[1]) return PAIR_TORN;
+      if (data[0] === old_pair[0] && data[1] === new_pair[1]) return PAIR_ODD_ALONE;
+      return PAIR_OTHER;
+    endfunction
+
+    task automatic read_pair(int die, output logic [31:0] data[2]);
+      ring_read(REG_CORRECTION + 16'(2 * die), data[0]);
+      ring_read(REG_CORRECTION + 16'(2 * die + 1), data[1]);
+    endtask
+
+    // The core reset is asserted at the next clock edge but one and held for three cycles,
+    // then a frame starts in the first ring cycle after the release.
+    task automatic reset_then_send(logic [8:0][7:0] bytes, output longint arrival);
+      @(negedge ring_clk);
+      while (ring_cycle + 2 < ring_last_start + 32) @(negedge ring_clk);
+      @(posedge ring_clk);
+      rst_n = 1'b0;
+      mirror_reset();
+      #(3 * core_period);
+      rst_n = 1'b1;
+      ring_send(bytes, arrival);
+    endtask
+
+    // Position of the last reset, in ring cycles after the edge that took a frame's first byte
+    longint reset_ring_cycle = 0;
+
+    // A new pair for one die in two frames 32 ring cycles apart, with a core reset of three cycles
+    // that falls the given number of core cycles after the even frame's first byte is driven.
+    // The read-back must hold the whole old or the whole new pair, and the outcome must follow from
+    // where the reset fell: a write cannot be taken before its last data byte is in, and a write
+    // answered as done was taken before byte 4 of its answer left.
+    task automatic pair_reset_trial(int die, int offset, output pair_result_t result, output int odd_position);
+      logic [31:0]     old_pair[2];
+      logic [31:0]     new_pair[2];
+      logic [31:0]     data[2];
+      logic [8:0][7:0] even_bytes;
+      logic [8:0][7:0] odd_bytes;
+      logic [7:0]      even_status;
+      logic [7:0]      odd_status;
+      logic [31:0]     echo;
+      longint          even_arrival;
+      longint          odd_arrival;
+      bit              answered;
+      int              even_position;
+      string           where;
+      pair_result_t    expected;
+      bit              decided;
+
+      old_pair[0] = correction_table[2*die];
+      old_pair[1] = correction_table[2*die+1];
+      new_pair[0] = ~old_pair[0];
+      new_pair[1] = ~old_pair[1];
+      even_bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * die), new_pair[0]);
+      odd_bytes  = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * die + 1), new_pair[1]);
+      if (ring_frames.size() != 0) ring_frames.delete();
+      ring_wait_spacing();
+      if (ring_cycle % 2 != 0) @(negedge ring_clk);
+      fork
+        begin
+          ring_send(even_bytes, even_arrival);
+          ring_answer(even_bytes, even_arrival, even_status, echo, answered);
+          ring_send(odd_bytes, odd_arrival);
+          ring_answer(odd_bytes, odd_arrival, odd_status, echo, answered);
+        end
+        begin
+          @(negedge ring_clk);
+          repeat (offset) @(posedge clk);
+          #(0.3 * core_period);
+          rst_n = 1'b0;
+          reset_cycle = cycle;
+          reset_ring_cycle = ring_cycle;
+          mirror_reset();
+          #(3 * core_period);
+          rst_n = 1'b1;
+        end
+      join
+      ring_accesses = ring_accesses + 2;
+      read_pair(die, data);
+      result = pair_result(data, old_pair, new_pair);
+      even_position = int'(reset_ring_cycle - even_arrival);
+      odd_position  = int'(reset_ring_cycle - odd_arrival);
+      where = $sformatf("reset in cycle %0d, ring cycle %0d of the even frame, statuses %h %h", reset_cycle,
+                        even_position, even_status, odd_status);
+
+      // Whole pairs only
+      case (result)
+        PAIR_TORN:      fail($sformatf("%s: torn pair, new even word %h with old odd word %h", where, data[0], data[1]));
+        PAIR_ODD_ALONE: fail($sformatf("%s: odd word %h written alone beside old even word %h", where, data[1], data[0]));
+        PAIR_OTHER:     fail($sformatf("%s: pair reads %h %h, neither old %h %h nor new %h %h", where, data[0], data[1],
+                                       old_pair[0], old_pair[1], new_pair[0], new_pair[1]));
+        default: ;
+      endcase
+
+      // Outcome from the reset's place
+      decided  = 1;
+      expected = PAIR_OLD;
+      if (even_position < 7) begin
+        // The even word is taken after the reset or not at all
+        expected = (even_status === STATUS_DONE) ? PAIR_NEW : PAIR_OLD;
+      end else if (even_position < 20 && even_status === STATUS_DONE) begin
+        decided = 0;
+      end else if (odd_position >= 7 && odd_position < 20) begin
+        decided = (odd_status === STATUS_DONE);
+        expected = PAIR_NEW;
+      end else if (odd_position >= 20) begin
+        expected = PAIR_NEW;
+      end
+      if (even_position < 7 && even_status === STATUS_DONE && odd_status !== STATUS_DONE)
+        fail($sformatf("%s: the odd word of a pair staged after the reset was not accepted", where));
+      if (odd_position >= 20 && odd_status !== STATUS_DONE)
+        fail($sformatf("%s: the odd word was not accepted although the reset came after its answer", where));
+      if (decided && (result == PAIR_OLD || result == PAIR_NEW) && result != expected)
+        fail($sformatf("%s: the %s pair stands, expected the %s one", where, (result == PAIR_NEW) ? "new" : "old",
+                       (expected == PAIR_NEW) ? "new" : "old"));
+
+      if (result == PAIR_NEW || result == PAIR_OTHER) begin
+        correction_table[2*die]   = data[0];
+        correction_table[2*die+1] = data[1];
+      end
+      staged_valid = 0;
+    endtask
+
+    // Core resets at every cycle across the staging of an even word and the two table writes of its pair,
+    // then odd words whose staged even word a reset cleared, and fetch's first read after a reset.
+    task automatic test_core_reset_pair();
+      logic [95:0]     segments[$];
+      logic [8:0][7:0] bytes;
+      logic [31:0]     old_pair[2];
+      logic [31:0]     new_pair[2];
+      logic [31:0]     data[2];
+      logic [31:0]     echo;
+      logic [7:0]      status;
+      longint          arrival;
+      bit              answered;
+      pair_result_t    result;
+      int              odd_position;
+      int              counts[5];
+      int              last_old;
+      int              first_new;
+      int              stripes;
+      localparam int PAIR_DIE = 100;
+      localparam int FIRST_OFFSET = 48;
+      localparam int LAST_OFFSET = 408;
+
+      start_up();
+      write_random_corrections(3, 64, 800);
+      write_correction(PAIR_DIE, random_word0(64), random_word1(800));
+
+      // Sweep
+      // Every core cycle from ring cycle 6 of each frame to ring cycle 21, which spans the last data byte
+      // and byte 4 of the answer, and every eighth cycle between the two frames.
+      foreach (counts[index]) counts[index] = 0;
+      last_old  = -1000;
+      first_new = 1000;
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        if (offset > 168 && offset < 288 && offset % 8 != 0) continue;
+        pair_reset_trial(PAIR_DIE, offset, result, odd_position);
+        counts[int'(result)]++;
+        if (odd_position >= 7) begin
+          if (result == PAIR_OLD) last_old = odd_position;
+          if (result == PAIR_NEW && odd_position < first_new) first_new = odd_position;
+        end
+      end
+      $display("core reset across a pair: %0d old pairs, %0d new, %0d torn, %0d odd words alone, %0d other",
+               counts[PAIR_OLD], counts[PAIR_NEW], counts[PAIR_TORN], counts[PAIR_ODD_ALONE], counts[PAIR_OTHER]);
+      if (first_new == 1000) fail("no pair landed when the reset fell after its odd word was taken");
+      if (last_old > first_new)
+        fail($sformatf("a reset in ring cycle %0d of the odd frame left the old pair, one in ring cycle %0d the new",
+                       last_old, first_new));
+      check_correction(PAIR_DIE);
+
+      // Odd word in the first ring cycle after the reset that cleared its even word
+      old_pair[0] = correction_table[2*PAIR_DIE];
+      old_pair[1] = correction_table[2*PAIR_DIE+1];
+      new_pair[0] = 32'(next_random());
+      new_pair[1] = 32'(next_random());
+      ring_write(REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * PAIR_DIE + 1), new_pair[1]);
+      reset_then_send(bytes, arrival);
+      ring_answer(bytes, arrival, status, echo, answered);
+      ring_accesses = ring_accesses + 1;
+      if (status !== STATUS_DONE) fail($sformatf("odd word in the first ring cycle after a reset: status %h", status));
+      read_pair(PAIR_DIE, data);
+      result = pair_result(data, old_pair, new_pair);
+      if (result != PAIR_OLD)
+        fail($sformatf("odd word after a reset that cleared its even word: the pair reads %h %h, expected the old %h %h",
+                       data[0], data[1], old_pair[0], old_pair[1]));
+      write_correction(PAIR_DIE, new_pair[0], new_pair[1]);
+      check_correction(PAIR_DIE);
+
+      // Even word in the first ring cycle after a reset, then its odd word
+      new_pair[0] = 32'(next_random());
+      new_pair[1] = 32'(next_random());
+      bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      reset_then_send(bytes, arrival);
+      ring_answer(bytes, arrival, status, echo, answered);
+      ring_accesses = ring_accesses + 1;
+      if (status !== STATUS_DONE) fail($sformatf("even word in the first ring cycle after a reset: status %h", status));
+      else mirror_write(REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      ring_write(REG_CORRECTION + 16'(2 * PAIR_DIE + 1), new_pair[1]);
+      check_correction(PAIR_DIE);
+
+      // Odd word with nothing staged since a reset
+      core_reset(3 * core_period);
+      repeat (10) @(negedge ring_clk);
+      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100);
+      check_correction(2);
+
+      // A frame waits at the port through a reset, so fetch reads the table in its first cycles
+      segments.delete();
+      for (int index = 0; index < 40; index++) segments.push_back(random_segment(4, 3));
+      for (int index = 0; index < 40; index += 3) segments[index][82:76] = 7'(PAIR_DIE);
+      rst_n = 1'b0;
+      mirror_reset();
+      stripes = control_value + 1;
+      expected_frames.delete();
+      send_frame(stripes, segments);
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      check_first_beat("a frame held through a core reset");
+      wait_done(frame_limit(stripes, 40), "frame held through a core reset");
+      check_counters();
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -1617,6 +1921,7 @@ module tb_trace_renderer;
       "correction": runner.test_correction();
       "ring_reset": runner.test_ring_reset();
       "core_reset": runner.test_core_reset();
+      "core_reset_pair": runner.test_core_reset_pair();
       "stalls":     runner.test_stalls();
       "narrow":     runner.test_narrow();
       "overflow":   runner.test_overflow();
