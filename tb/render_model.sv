@@ -367,6 +367,59 @@ package render_model;
     endfunction
   endclass
 
+  // SEGMENT STREAM
+  // Beats pair by tkeep alone. A beat that ends up in no segment is discarded and counted.
+  localparam logic [7:0] KEEP_FIRST  = 8'hFF;
+  localparam logic [7:0] KEEP_SECOND = 8'h0F;
+
+  class segment_stream;
+    bit          held;
+    logic [63:0] held_data;
+    bit          frame_open;
+    bit          frame_ended;            // the last beat ended the open frame
+    int          discarded;
+    logic [95:0] segments[$];            // whole segments of the open or last ended frame
+
+    function new();
+      clear();
+    endfunction
+
+    // A core reset empties fetch
+    function void clear();
+      held        = 0;
+      held_data   = '0;
+      frame_open  = 0;
+      frame_ended = 0;
+      discarded   = 0;
+      segments.delete();
+    endfunction
+
+    function void take(logic [63:0] data, logic [7:0] keep, logic last);
+      frame_ended = 0;
+      case (keep)
+        KEEP_FIRST: begin
+          if (!frame_open) begin
+            frame_open = 1;
+            segments.delete();
+          end
+          if (held) discarded++;
+          held      = 1;
+          held_data = data;
+        end
+        KEEP_SECOND: begin
+          if (held) segments.push_back({data[31:0], held_data});
+          else discarded++;
+          held = 0;
+          if (last && frame_open) begin
+            frame_open  = 0;
+            frame_ended = 1;
+          end
+        end
+        default: discarded++;
+      endcase
+    endfunction
+  endclass
+
   // FRAME
   // Segments are taken in stream order. Only the first LIST_ENTRIES reach setup.
   class frame_model;

@@ -13,6 +13,7 @@ module tb_trace_renderer;
   localparam logic [15:0] REG_FRAMES             = 16'h0006;
   localparam logic [15:0] REG_MERGED_WORDS       = 16'h0007;
   localparam logic [15:0] REG_MERGE_CYCLES       = 16'h0008;
+  localparam logic [15:0] REG_DROPPED_BEATS      = 16'h0009;
   localparam logic [15:0] REG_CORRECTION         = 16'h0100;
   localparam logic [31:0] BLOCK_ID               = 32'h5452_0001;
 
@@ -198,6 +199,7 @@ module tb_trace_renderer;
   bit    marked_beat_due = 0;       // that beat is at the port with ready high
   bit    first_take_pending = 0;
   int    first_take_edges = 0;      // clock edges from the core reset's release to the first beat taken
+  int    first_ready_edges = -1;    // and to the first edge after which s_axis_tready is high
 
   always @(negedge clk) begin
     if (segment_take) begin
@@ -227,7 +229,12 @@ module tb_trace_renderer;
         fail($sformatf("s_axis_tready is high %0d clock edges after the core reset released", release_edges));
     end
     segment_take = s_axis_tvalid && (s_axis_tready === 1'b1);
-    if (rst_n === 1'b0) first_take_pending = 1;
+    if (rst_n === 1'b0) begin
+      first_take_pending = 1;
+      first_ready_edges  = -1;
+    end else if (first_ready_edges < 0 && s_axis_tready === 1'b1) begin
+      first_ready_edges = release_edges;
+    end
     if (segment_take && segment_beats_taken == marked_beat) marked_beat_due = 1;
   end
 
@@ -501,7 +508,8 @@ module tb_trace_renderer;
     int          outside_expected = 0;
     longint      merged_expected = 0;
     bit          overflow_expected = 0;
-    int          discarded_expected = 0;
+    segment_stream stream = new();
+    int          discarded_base = 0;
 
     function automatic void mirror_reset();
       control_value       = 63;
@@ -510,8 +518,9 @@ module tb_trace_renderer;
       outside_expected    = 0;
       merged_expected     = 0;
       overflow_expected   = 0;
-      discarded_expected  = 0;
+      discarded_base      = 0;
       staged_valid        = 0;
+      stream.clear();
     endfunction
 
     function automatic void mirror_write(logic [15:0] address, logic [31:0] data);
@@ -523,6 +532,7 @@ module tb_trace_renderer;
         REG_DROPPED_OUTSIDE:    outside_expected = 0;
         REG_MERGED_WORDS:       merged_expected = 0;
         REG_MERGE_CYCLES:       merged_expected = 0;
+        REG_DROPPED_BEATS:      discarded_base = stream.discarded;
         default: begin
           if (address >= REG_CORRECTION && address < REG_CORRECTION + CORRECTION_WORDS) begin
             word = int'(address - REG_CORRECTION);
@@ -530,8 +540,8 @@ module tb_trace_renderer;
               staged_valid = 1;
               staged_index = word;
               staged_value = data;
-            end else begin
-              if (staged_valid && staged_index == word - 1) begin
+            end else if (staged_valid) begin
+              if (staged_index == word - 1) begin
                 correction_table[word-1] = staged_value;
                 correction_known[word-1] = 1;
               end
@@ -558,6 +568,13 @@ module tb_trace_renderer;
       if (status !== STATUS_DONE) fail($sformatf("read of %h: status %h", address, status));
     endtask
 
+    task automatic ring_refused(logic [15:0] address, logic [31:0] data, string name);
+      logic [7:0]  status;
+      logic [31:0] echo;
+      ring_access(8'h00, 1'b1, address, data, status, echo);
+      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("%s: status %h, not refused", name, status));
+    endtask
+
     task automatic ring_check(logic [15:0] address, logic [31:0] expected, string name);
       logic [31:0] data;
       ring_read(address, data);
@@ -573,6 +590,10 @@ module tb_trace_renderer;
       ring_check(REG_CORRECTION + 16'(2 * die), correction_table[2*die], $sformatf("correction word %0d", 2 * die));
       ring_check(REG_CORRECTION + 16'(2 * die + 1), correction_table[2*die+1], $sformatf("correction word %0d", 2 * die + 1));
     endtask
+
+    function automatic int dropped_beats_expected();
+      return (stream.discarded - discarded_base > 65535) ? 65535 : stream.discarded - discarded_base;
+    endfunction
 
     function automatic logic [31:0] status_expected();
       logic [31:0] value;
@@ -591,6 +612,7 @@ module tb_trace_renderer;
       ring_check(REG_FRAMES, 32'(frames_expected), "FRAMES");
       ring_check(REG_DROPPED_DEGENERATE, 32'(degenerate_expected), "DROPPED_DEGENERATE");
       ring_check(REG_DROPPED_OUTSIDE, 32'(outside_expected), "DROPPED_OUTSIDE");
+      ring_check(REG_DROPPED_BEATS, 32'(dropped_beats_expected()), "DROPPED_BEATS");
       ring_read(REG_MERGED_WORDS, words);
       ring_read(REG_MERGE_CYCLES, cycles);
       if (words !== 32'(merged_expected))
@@ -679,25 +701,63 @@ module tb_trace_renderer;
       return frame;
     endfunction
 
+    // Every beat passes through the stream model as it is queued, so a frame's segments are the ones
+    // that the model pairs.
+    function automatic void push_beat(logic [63:0] data, logic [7:0] keep, logic last, int gap);
+      beat_t beat;
+      stream.take(data, keep, last);
+      beat.data       = data;
+      beat.keep       = keep;
+      beat.last       = last;
+      beat.ends_frame = stream.frame_ended;
+      beat.gap        = gap;
+      segment_beats.push_back(beat);
+    endfunction
+
+    function automatic logic [7:0] other_keep();
+      logic [7:0] keep;
+      do keep = 8'(draw(0, 255)); while (keep == KEEP_FIRST || keep == KEEP_SECOND);
+      return keep;
+    endfunction
+
+    // Beats that fetch must discard, placed where no second beat is due: a tkeep of no beat, a first
+    // beat that the next one replaces, or a second beat with no first beat held.
+    function automatic void push_noise();
+      case (draw(0, 2))
+        0:       push_beat(64'(next_random()), other_keep(), chance(30), int'(draw(0, gap_max)));
+        1:       push_beat(64'(next_random()), KEEP_FIRST, chance(30), int'(draw(0, gap_max)));
+        default: push_beat(64'(next_random()), KEEP_SECOND, 1'b0, int'(draw(0, gap_max)));
+      endcase
+    endfunction
+
     function automatic expected_frame queue_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
-      expected_frame frame;
-      beat_t         beat;
-      frame = expect_frame(stripes, segments, exact);
-      foreach (segments[index]) begin
-        beat.data       = segments[index][63:0];
-        beat.keep       = odd_beats ? 8'(draw(0, 255)) : 8'hFF;
-        beat.last       = odd_beats && chance(10);
-        beat.ends_frame = 0;
-        beat.gap        = int'(draw(0, gap_max));
-        segment_beats.push_back(beat);
-        beat.data       = {32'(next_random()), segments[index][95:64]};
-        beat.keep       = odd_beats ? 8'(draw(0, 255)) : 8'h0F;
-        beat.last       = (index == segments.size() - 1);
-        beat.ends_frame = beat.last;
-        beat.gap        = (gap_max > 0 && chance(20)) ? int'(draw(0, gap_max)) : 0;
-        segment_beats.push_back(beat);
+      for (int index = 0; index < segments.size(); index++) begin
+        if (odd_beats && chance(15)) push_noise();
+        push_beat(segments[index][63:0], KEEP_FIRST, odd_beats && chance(10), int'(draw(0, gap_max)));
+        if (odd_beats && chance(10)) push_beat(64'(next_random()), other_keep(), chance(30), 0);
+        push_beat({32'(next_random()), segments[index][95:64]}, KEEP_SECOND, index == segments.size() - 1,
+                  (gap_max > 0 && chance(20)) ? int'(draw(0, gap_max)) : 0);
       end
-      return frame;
+      if (!stream.frame_ended || stream.segments.size() != segments.size())
+        fail($sformatf("bench error: the stream model pairs %0d of %0d segments", stream.segments.size(), segments.size()));
+      return expect_frame(stripes, stream.segments, exact);
+    endfunction
+
+    // After a core reset the beats that still wait at the port are paired afresh. They may form at
+    // most one frame, which takes the given size.
+    function automatic int reparse_waiting_beats(int stripes);
+      int frames;
+      frames = 0;
+      foreach (segment_beats[index]) begin
+        stream.take(segment_beats[index].data, segment_beats[index].keep, segment_beats[index].last);
+        segment_beats[index].ends_frame = stream.frame_ended;
+        if (stream.frame_ended) begin
+          if (frames > 0) fail("bench error: more than one frame waits at the port through a core reset");
+          void'(expect_frame(stripes, stream.segments));
+          frames++;
+        end
+      end
+      return frames;
     endfunction
 
     task automatic send_frame(int stripes, logic [95:0] segments[$]);
@@ -729,10 +789,8 @@ module tb_trace_renderer;
       return 20000 + 8 * segments + 4000 * stripes;
     endfunction
 
-    // A beat that waits at the port through a core reset is taken at the first edge at which
-    // s_axis_tready can be high again.
-    localparam int FIRST_TAKE_EDGE = 4;
-
+    // A beat that waits at the port through a core reset must be taken at the first edge at which
+    // s_axis_tready is high, and intake must not wait for the coverage sweep.
     task automatic check_first_beat(string what);
       while (rst_n !== 1'b1) @(negedge clk);
       while (first_take_pending || release_edges == 0) begin
@@ -742,9 +800,10 @@ module tb_trace_renderer;
           return;
         end
       end
-      if (first_take_edges != FIRST_TAKE_EDGE)
-        fail($sformatf("%s: the first beat after the core reset was taken at clock edge %0d after the release, not %0d",
-                       what, first_take_edges, FIRST_TAKE_EDGE));
+      if (first_take_edges != first_ready_edges + 1)
+        fail($sformatf("%s: s_axis_tready rose after clock edge %0d from the release, but the waiting beat was taken at edge %0d",
+                       what, first_ready_edges, first_take_edges));
+      $display("%s: taken at clock edge %0d after the release", what, first_take_edges);
     endtask
 
     task automatic core_reset(real hold_ns);
@@ -898,9 +957,10 @@ module tb_trace_renderer;
       ring_check(REG_STATUS, status_expected(), "STATUS after the sweep");
 
       // Unlisted and read-only addresses
-      ring_check(16'h0009, 32'h0, "unlisted register 0x0009");
-      ring_write(16'h0009, 32'hFFFF_FFFF);
-      ring_check(16'h0009, 32'h0, "unlisted register 0x0009 after a write");
+      ring_check(16'h000A, 32'h0, "unlisted register 0x000A");
+      ring_write(16'h000A, 32'hFFFF_FFFF);
+      ring_check(16'h000A, 32'h0, "unlisted register 0x000A after a write");
+      ring_check(REG_DROPPED_BEATS, 32'h0, "DROPPED_BEATS after reset");
       ring_write(16'h0200, 32'h1234_5678);
       ring_check(16'h0200, 32'h0, "unlisted register 0x0200");
       ring_write(REG_ID, 32'h0);
@@ -1360,6 +1420,7 @@ module tb_trace_renderer;
       wait_done(limit, "random frames");
       ready_mode = READY_ALWAYS;
       check_counters();
+      ring_write(REG_DROPPED_BEATS, 32'h0000_0001);
 
       // A correction rewritten between frames
       write_random_corrections(4, 64, 2047);
@@ -1519,16 +1580,15 @@ module tb_trace_renderer;
       end
     endtask
 
-    // A frame of the given size streams in, and the core is reset in the cycle after the first
-    // (split) or the second beat (between) of segment `cut` is taken. Its remaining beats wait at
-    // the port through the reset and form a frame of CONTROL's reset size. A frame of `next_stripes`
-    // follows. Every frame is checked against the model.
+    // A frame streams in, and the core is reset in the cycle after the first beat (split) or the
+    // second beat of segment `cut` is taken. The beats after it wait at the port through the reset,
+    // and what the stream model makes of them is drawn with CONTROL's reset size. A frame of
+    // `next_stripes` follows.
     task automatic reset_in_stream(int stripes, int count, int cut, bit split, int next_stripes);
       logic [95:0] segments[$];
-      logic [95:0] rest[$];
       int          first;
+      int          rest_frames;
       int          rest_stripes;
-      int          rest_count;
 
       if (segment_beats.size() != 0) fail("bench error: beats still wait before a reset in the stream");
       set_stripes(stripes);
@@ -1545,20 +1605,21 @@ module tb_trace_renderer;
       marked_beat_due = 0;
       @(posedge clk);
       core_reset(3 * core_period);
-      if (split) discarded_expected = discarded_expected + 1;
-
       rest_stripes = control_value + 1;
-      for (int index = cut + 1; index < count; index++) rest.push_back(segments[index]);
-      void'(expect_frame(rest_stripes, rest));
-      check_first_beat(split ? "second beat held through a reset" : "first beat held through a reset");
+      rest_frames = reparse_waiting_beats(rest_stripes);
+      if (rest_frames != ((cut < count - 1) ? 1 : 0)) fail("bench error: the stream model finds the wrong number of frames after the cut");
+      check_first_beat($sformatf("%s beat held through a core reset", split ? "second" : "first"));
+      wait_done(frame_limit(rest_stripes, count), "rest of a frame cut by a core reset");
+      while (segment_beats.size() != 0) @(negedge clk);
+      repeat (4) @(negedge clk);
+      ring_check(REG_SEGMENTS, 32'(count - 1 - cut), "SEGMENTS after the rest of a cut frame");
+      check_counters();
 
-      // Applies from the frame after the rest, whose first beat is in by now
-      while (segment_beats_taken < first + 2 * cut + 4) @(negedge clk);
       set_stripes(next_stripes);
       segments.delete();
       for (int index = 0; index < 50; index++) segments.push_back(random_segment(next_stripes, 3));
       send_frame(next_stripes, segments);
-      wait_done(frame_limit(rest_stripes, count) + frame_limit(next_stripes, 50), "frames after a reset in the stream");
+      wait_done(frame_limit(next_stripes, 50), "frame after a reset in the stream");
       check_counters();
     endtask
 
@@ -1652,11 +1713,11 @@ module tb_trace_renderer;
                outcomes[0], outcomes[1], outcomes[2]);
       if (outcomes[1] == 0) $display("core reset across a pair write: no reset fell between the write and its acknowledge");
 
-      // Reset between the two beats of a segment in mid-intake
+      // Resets in the segment stream
+      // Between the beats of a segment, between two segments, and before the second beat of a frame's last segment
       reset_in_stream(3, 120, 50, 1, 3);
-
-      // Reset between two segments in mid-intake
       reset_in_stream(2, 90, 30, 0, 2);
+      reset_in_stream(2, 40, 39, 1, 1);
 
       // A full frame from swept coverage and kept corrections
       wait_sweep();
@@ -1717,8 +1778,6 @@ module tb_trace_renderer;
       bit              answered;
       int              even_position;
       string           where;
-      pair_result_t    expected;
-      bit              decided;
 
       old_pair[0] = correction_table[2*die];
       old_pair[1] = correction_table[2*die+1];
@@ -1765,33 +1824,44 @@ module tb_trace_renderer;
         default: ;
       endcase
 
+      // Outcome from the statuses
+      // An odd word that finds its even word staged answers done and writes the pair. One that finds the
+      // staging register empty is refused. One that the core took before the reset writes the pair too.
+      if (odd_status === STATUS_DONE && result != PAIR_NEW)
+        fail($sformatf("%s: the odd word answered done, but the new pair did not land", where));
+      if (result == PAIR_NEW && even_status !== STATUS_DONE)
+        fail($sformatf("%s: the new pair landed, but its even word was not accepted", where));
+      if (result == PAIR_NEW && odd_status !== STATUS_DONE && (odd_position < 7 || odd_position >= 20))
+        fail($sformatf("%s: the new pair landed, but the odd word was not accepted and the reset fell outside its frame", where));
+      if (odd_status !== STATUS_DONE && odd_status !== STATUS_NOT_ACCEPTED)
+        fail($sformatf("%s: odd word status %h", where, odd_status));
+
       // Outcome from the reset's place
-      decided  = 1;
-      expected = PAIR_OLD;
+      // Before the even word's last data byte, the even word is taken after the reset or not at all.
+      // After byte 4 of its answer and before the odd word's last data byte, the reset empties the
+      // staging register under a staged word, so the odd word is refused. After byte 4 of the odd
+      // word's answer, the pair has landed.
       if (even_position < 7) begin
-        // The even word is taken after the reset or not at all
-        expected = (even_status === STATUS_DONE) ? PAIR_NEW : PAIR_OLD;
-      end else if (even_position < 20 && even_status === STATUS_DONE) begin
-        decided = 0;
-      end else if (odd_position >= 7 && odd_position < 20) begin
-        decided = (odd_status === STATUS_DONE);
-        expected = PAIR_NEW;
+        if (even_status === STATUS_DONE && odd_status !== STATUS_DONE)
+          fail($sformatf("%s: the odd word after an even word staged since the reset was not accepted", where));
+        if (even_status !== STATUS_DONE && odd_status !== STATUS_NOT_ACCEPTED)
+          fail($sformatf("%s: the odd word after an even word that the reset refused was not refused", where));
+      end else if (even_position >= 20 && odd_position < 7) begin
+        if (even_status !== STATUS_DONE) fail($sformatf("%s: the even word answered before the reset was not accepted", where));
+        if (odd_status !== STATUS_NOT_ACCEPTED || result != PAIR_OLD)
+          fail($sformatf("%s: an odd word after a reset that emptied the staging register was not refused", where));
       end else if (odd_position >= 20) begin
-        expected = PAIR_NEW;
+        if (odd_status !== STATUS_DONE || result != PAIR_NEW)
+          fail($sformatf("%s: a reset after the odd word's answer undid the pair", where));
       end
-      if (even_position < 7 && even_status === STATUS_DONE && odd_status !== STATUS_DONE)
-        fail($sformatf("%s: the odd word of a pair staged after the reset was not accepted", where));
-      if (odd_position >= 20 && odd_status !== STATUS_DONE)
-        fail($sformatf("%s: the odd word was not accepted although the reset came after its answer", where));
-      if (decided && (result == PAIR_OLD || result == PAIR_NEW) && result != expected)
-        fail($sformatf("%s: the %s pair stands, expected the %s one", where, (result == PAIR_NEW) ? "new" : "old",
-                       (expected == PAIR_NEW) ? "new" : "old"));
 
       if (result == PAIR_NEW || result == PAIR_OTHER) begin
         correction_table[2*die]   = data[0];
         correction_table[2*die+1] = data[1];
       end
-      staged_valid = 0;
+      staged_valid = (even_position < 7 && even_status === STATUS_DONE);
+      staged_index = 2 * die;
+      staged_value = new_pair[0];
     endtask
 
     // Core resets at every cycle across the staging of an even word and the two table writes of its pair,
@@ -1853,7 +1923,7 @@ module tb_trace_renderer;
       reset_then_send(bytes, arrival);
       ring_answer(bytes, arrival, status, echo, answered);
       ring_accesses = ring_accesses + 1;
-      if (status !== STATUS_DONE) fail($sformatf("odd word in the first ring cycle after a reset: status %h", status));
+      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("odd word in the first ring cycle after a reset: status %h", status));
       read_pair(PAIR_DIE, data);
       result = pair_result(data, old_pair, new_pair);
       if (result != PAIR_OLD)
@@ -1874,10 +1944,23 @@ module tb_trace_renderer;
       ring_write(REG_CORRECTION + 16'(2 * PAIR_DIE + 1), new_pair[1]);
       check_correction(PAIR_DIE);
 
-      // Odd word with nothing staged since a reset
+      // Odd word long after a reset, with nothing staged since
       core_reset(3 * core_period);
       repeat (10) @(negedge ring_clk);
-      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100);
+      ring_refused(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100, "odd word with nothing staged since a reset");
+      check_correction(2);
+
+      // Staging without resets
+      // The staged word stays after its pair, so a second odd word writes the pair again. An odd word
+      // while another die's even word is staged is written alone.
+      write_correction(2, random_word0(64), random_word1(800));
+      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), random_word1(800));
+      check_correction(2);
+      ring_write(REG_CORRECTION + 16'(2 * 2), random_word0(64));
+      ring_write(REG_CORRECTION + 16'(2 * 1 + 1), random_word1(800));
+      check_correction(1);
+      check_correction(2);
+      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), random_word1(800));
       check_correction(2);
 
       // A frame waits at the port through a reset, so fetch reads the table in its first cycles
