@@ -1000,6 +1000,22 @@ module tb_trace_renderer;
       wait_done(frame_limit(2, 2), "second smoke frame");
       check_counters();
 
+      // A second beat with no first beat held is discarded, and its tlast ends the frame
+      segments.delete();
+      segments.push_back(segment(2000, 40, 2600, 300, 48, 1, 0));
+      segments.push_back(segment(7000, 10, 7000, 500, 64, 0, 1));
+      segments.push_back(segment(9000, 300, 11000, 330, 32, 1, 0));
+      foreach (segments[index]) begin
+        push_beat(segments[index][63:0], KEEP_FIRST, 1'b0, 0);
+        push_beat({32'(next_random()), segments[index][95:64]}, KEEP_SECOND, 1'b0, 0);
+      end
+      push_beat(64'(next_random()), KEEP_SECOND, 1'b1, 0);
+      if (!stream.frame_ended) fail("bench error: the stream model keeps the frame open");
+      void'(expect_frame(2, stream.segments));
+      wait_done(frame_limit(2, 3), "frame ended by a discarded beat");
+      ring_check(REG_SEGMENTS, 32'h3, "SEGMENTS of a frame ended by a discarded beat");
+      check_counters();
+
       // Core reset with the synchronizer bypassed
       test_mode = 1'b1;
       core_reset(2 * core_period);
@@ -1428,6 +1444,7 @@ module tb_trace_renderer;
       for (int index = 0; index < 50; index++) segments.push_back(random_segment(stripes, 4));
       send_frame(stripes, segments);
       wait_done(frame_limit(stripes, 50), "frame after new corrections");
+      ring_check(REG_SEGMENTS, 32'd50, "SEGMENTS of a frame with discarded beats");
       check_counters();
     endtask
 
