@@ -1445,6 +1445,7 @@ module tb_trace_renderer;
       send_frame(stripes, segments);
       wait_done(frame_limit(stripes, 50), "frame after new corrections");
       ring_check(REG_SEGMENTS, 32'd50, "SEGMENTS of a frame with discarded beats");
+      $display("random: %0d beats discarded since the last clear", dropped_beats_expected());
       check_counters();
     endtask
 
@@ -1625,7 +1626,7 @@ module tb_trace_renderer;
       rest_stripes = control_value + 1;
       rest_frames = reparse_waiting_beats(rest_stripes);
       if (rest_frames != ((cut < count - 1) ? 1 : 0)) fail("bench error: the stream model finds the wrong number of frames after the cut");
-      check_first_beat($sformatf("%s beat held through a core reset", split ? "second" : "first"));
+      check_first_beat(split ? "second beat held through a core reset" : "first beat held through a core reset");
       wait_done(frame_limit(rest_stripes, count), "rest of a frame cut by a core reset");
       while (segment_beats.size() != 0) @(negedge clk);
       repeat (4) @(negedge clk);
