@@ -1257,6 +1257,27 @@ module tb_trace_renderer;
       gap_max = 0;
       wait_done(frame_limit(STRIPES, LIST_ENTRIES), "second overflowing frame");
       check_counters();
+
+      // The same without gaps, so that the kept and dropped segments at the list's end follow each other closely
+      segments.delete();
+      for (int index = 0; index < LIST_ENTRIES + 2; index++) begin
+        x0 = draw(0, 16300);
+        y0 = draw(-20, 1000);
+        segments.push_back(segment(x0, y0, x0 + draw(-60, 60), y0 + draw(0, 60), draw(8, 40), index % 2, 0));
+      end
+      send_frame(STRIPES, segments);
+      wait_done(frame_limit(STRIPES, LIST_ENTRIES), "overflowing frame without gaps");
+      check_counters();
+
+      // DROPPED_BEATS stops at its largest value
+      for (int index = 0; index < 65540; index++) push_beat(64'(next_random()), other_keep(), chance(5), 0);
+      while (segment_beats.size() != 0) begin
+        @(negedge clk);
+        if (cycle > 2000000) abort("watchdog: discarded beats were not taken");
+      end
+      check_counters();
+      ring_write(REG_DROPPED_BEATS, 32'h0);
+      ring_check(REG_DROPPED_BEATS, 32'h0, "DROPPED_BEATS after the clear");
     endtask
 
     // Strokes of the rewritten die stand apart, so that each can be judged alone.
