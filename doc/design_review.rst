@@ -88,7 +88,7 @@ Second reading
      - A core reset between the two writes of a correction pair keeps the new even word with the old odd one. A reset that clears the staged even word before the odd word arrives lets the odd word be written alone. An asynchronous reset of the flops that drive the table's port can also disturb a write near a clock edge.
      - serious
      - Fixed. Port 0 of the table is driven from flops without reset, so a core reset reaches it only at a clock edge, and the flop that starts the even word's write also starts the odd word's in the next cycle. A core reset empties the staging register, and an odd word that finds it empty is refused with status 0x02 and leaves the table unchanged.
-     - ``core_reset`` (reset at every cycle across a pair write, no torn pair). The other two cases have no test yet.
+     - ``core_reset_pair``: a core reset at every cycle from the even word's last data byte to the odd word's answer, each followed by a read-back that must hold the whole old or the whole new pair, then an odd word, an even word and a waiting segment frame each taken in the first cycle after a reset.
    * - S2
      - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary. The first tree's mean arrival (4.29 ns) was later than theirs, and the spine's (2.78 ns) is earlier.
      - serious
@@ -98,7 +98,7 @@ Second reading
      - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.
      - serious
      - Fixed. Fetch takes a beat's place in its segment from ``tkeep`` (0xFF first, 0x0F second), so the host goes on sending after a core reset. A second beat with no first beat held is discarded and counted in ``DROPPED_BEATS``, and its ``tlast`` still ends an open frame. A beat with any other ``tkeep`` is discarded and counted, and a held first beat stays. The interface states what of a frame cut by a core reset is lost and what is drawn.
-     - None yet in the top-level bench. The fetch unit's own tests reset between the beats of a segment.
+     - ``core_reset``: core resets in mid-intake between the two beats of a segment, between two segments and before the last second beat of a frame. The waiting beat must be taken at the first edge with ``s_axis_tready`` high, the rest of the frame and the next frame are checked against the model, and ``DROPPED_BEATS`` and ``SEGMENTS`` are read back. ``smoke`` and ``random`` send beats that fetch must discard.
    * - S4
      - A core reset after the core has written a correction and before its acknowledge reaches the node makes the node report not accepted for a write that landed.
      - moderate
