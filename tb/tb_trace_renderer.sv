@@ -13,6 +13,7 @@ module tb_trace_renderer;
   localparam logic [15:0] REG_FRAMES             = 16'h0006;
   localparam logic [15:0] REG_MERGED_WORDS       = 16'h0007;
   localparam logic [15:0] REG_MERGE_CYCLES       = 16'h0008;
+  localparam logic [15:0] REG_DROPPED_BEATS      = 16'h0009;
   localparam logic [15:0] REG_CORRECTION         = 16'h0100;
   localparam logic [31:0] BLOCK_ID               = 32'h5452_0001;
 
@@ -194,9 +195,16 @@ module tb_trace_renderer;
   int    segment_limit = 32'h7FFF_FFFF;
   int    segment_beats_taken = 0;
   int    frames_ended = 0;
+  int    marked_beat = -1;          // number of a beat whose acceptance a test waits for
+  bit    marked_beat_due = 0;       // that beat is at the port with ready high
+  bit    first_take_pending = 0;
+  int    first_take_edges = 0;      // clock edges from the core reset's release to the first beat taken
+  int    first_ready_edges = -1;    // and to the first edge after which s_axis_tready is high
 
   always @(negedge clk) begin
     if (segment_take) begin
+      if (first_take_pending) first_take_edges = release_edges;
+      first_take_pending = 0;
       segment_beats_taken = segment_beats_taken + 1;
       if (segment_beats[0].ends_frame) frames_ended = frames_ended + 1;
       void'(segment_beats.pop_front());
@@ -221,6 +229,13 @@ module tb_trace_renderer;
         fail($sformatf("s_axis_tready is high %0d clock edges after the core reset released", release_edges));
     end
     segment_take = s_axis_tvalid && (s_axis_tready === 1'b1);
+    if (rst_n === 1'b0) begin
+      first_take_pending = 1;
+      first_ready_edges  = -1;
+    end else if (first_ready_edges < 0 && s_axis_tready === 1'b1) begin
+      first_ready_edges = release_edges;
+    end
+    if (segment_take && segment_beats_taken == marked_beat) marked_beat_due = 1;
   end
 
   // STRIPE STREAM
@@ -360,6 +375,14 @@ module tb_trace_renderer;
     longint          start;
   } ring_frame_t;
 
+  typedef enum int {
+    PAIR_OLD,
+    PAIR_NEW,
+    PAIR_TORN,
+    PAIR_ODD_ALONE,
+    PAIR_OTHER
+  } pair_result_t;
+
   ring_frame_t ring_frames[$];
   ring_frame_t ring_assembly;
   bit          ring_assembling = 0;
@@ -485,6 +508,8 @@ module tb_trace_renderer;
     int          outside_expected = 0;
     longint      merged_expected = 0;
     bit          overflow_expected = 0;
+    segment_stream stream = new();
+    int          discarded_base = 0;
 
     function automatic void mirror_reset();
       control_value       = 63;
@@ -493,7 +518,9 @@ module tb_trace_renderer;
       outside_expected    = 0;
       merged_expected     = 0;
       overflow_expected   = 0;
+      discarded_base      = 0;
       staged_valid        = 0;
+      stream.clear();
     endfunction
 
     function automatic void mirror_write(logic [15:0] address, logic [31:0] data);
@@ -505,6 +532,7 @@ module tb_trace_renderer;
         REG_DROPPED_OUTSIDE:    outside_expected = 0;
         REG_MERGED_WORDS:       merged_expected = 0;
         REG_MERGE_CYCLES:       merged_expected = 0;
+        REG_DROPPED_BEATS:      discarded_base = stream.discarded;
         default: begin
           if (address >= REG_CORRECTION && address < REG_CORRECTION + CORRECTION_WORDS) begin
             word = int'(address - REG_CORRECTION);
@@ -512,8 +540,8 @@ module tb_trace_renderer;
               staged_valid = 1;
               staged_index = word;
               staged_value = data;
-            end else begin
-              if (staged_valid && staged_index == word - 1) begin
+            end else if (staged_valid) begin
+              if (staged_index == word - 1) begin
                 correction_table[word-1] = staged_value;
                 correction_known[word-1] = 1;
               end
@@ -540,6 +568,13 @@ module tb_trace_renderer;
       if (status !== STATUS_DONE) fail($sformatf("read of %h: status %h", address, status));
     endtask
 
+    task automatic ring_refused(logic [15:0] address, logic [31:0] data, string name);
+      logic [7:0]  status;
+      logic [31:0] echo;
+      ring_access(8'h00, 1'b1, address, data, status, echo);
+      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("%s: status %h, not refused", name, status));
+    endtask
+
     task automatic ring_check(logic [15:0] address, logic [31:0] expected, string name);
       logic [31:0] data;
       ring_read(address, data);
@@ -555,6 +590,10 @@ module tb_trace_renderer;
       ring_check(REG_CORRECTION + 16'(2 * die), correction_table[2*die], $sformatf("correction word %0d", 2 * die));
       ring_check(REG_CORRECTION + 16'(2 * die + 1), correction_table[2*die+1], $sformatf("correction word %0d", 2 * die + 1));
     endtask
+
+    function automatic int dropped_beats_expected();
+      return (stream.discarded - discarded_base > 65535) ? 65535 : stream.discarded - discarded_base;
+    endfunction
 
     function automatic logic [31:0] status_expected();
       logic [31:0] value;
@@ -573,6 +612,7 @@ module tb_trace_renderer;
       ring_check(REG_FRAMES, 32'(frames_expected), "FRAMES");
       ring_check(REG_DROPPED_DEGENERATE, 32'(degenerate_expected), "DROPPED_DEGENERATE");
       ring_check(REG_DROPPED_OUTSIDE, 32'(outside_expected), "DROPPED_OUTSIDE");
+      ring_check(REG_DROPPED_BEATS, 32'(dropped_beats_expected()), "DROPPED_BEATS");
       ring_read(REG_MERGED_WORDS, words);
       ring_read(REG_MERGE_CYCLES, cycles);
       if (words !== 32'(merged_expected))
@@ -641,9 +681,9 @@ module tb_trace_renderer;
     int  gap_max = 0;
     bit  odd_beats = 0;
 
-    function automatic expected_frame queue_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
+    // A frame whose beats are already queued, such as the rest of a frame that a core reset cut
+    function automatic expected_frame expect_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
       expected_frame frame;
-      beat_t         beat;
       frame = new();
       frame.number  = frames_queued;
       frame.stripes = stripes;
@@ -658,22 +698,66 @@ module tb_trace_renderer;
       outside_expected    = outside_expected + frame.model.outside;
       merged_expected     = merged_expected + frame.model.image.spans;
       if (frame.model.overflow) overflow_expected = 1;
-
-      foreach (segments[index]) begin
-        beat.data       = segments[index][63:0];
-        beat.keep       = odd_beats ? 8'(draw(0, 255)) : 8'hFF;
-        beat.last       = odd_beats && chance(10);
-        beat.ends_frame = 0;
-        beat.gap        = int'(draw(0, gap_max));
-        segment_beats.push_back(beat);
-        beat.data       = {32'(next_random()), segments[index][95:64]};
-        beat.keep       = odd_beats ? 8'(draw(0, 255)) : 8'h0F;
-        beat.last       = (index == segments.size() - 1);
-        beat.ends_frame = beat.last;
-        beat.gap        = (gap_max > 0 && chance(20)) ? int'(draw(0, gap_max)) : 0;
-        segment_beats.push_back(beat);
-      end
       return frame;
+    endfunction
+
+    // Every beat passes through the stream model as it is queued, so a frame's segments are the ones
+    // that the model pairs.
+    function automatic void push_beat(logic [63:0] data, logic [7:0] keep, logic last, int gap);
+      beat_t beat;
+      stream.take(data, keep, last);
+      beat.data       = data;
+      beat.keep       = keep;
+      beat.last       = last;
+      beat.ends_frame = stream.frame_ended;
+      beat.gap        = gap;
+      segment_beats.push_back(beat);
+    endfunction
+
+    function automatic logic [7:0] other_keep();
+      logic [7:0] keep;
+      do keep = 8'(draw(0, 255)); while (keep == KEEP_FIRST || keep == KEEP_SECOND);
+      return keep;
+    endfunction
+
+    // Beats that fetch must discard, placed where no second beat is due: a tkeep of no beat, a first
+    // beat that the next one replaces, or a second beat with no first beat held.
+    function automatic void push_noise();
+      case (draw(0, 2))
+        0:       push_beat(64'(next_random()), other_keep(), chance(30), int'(draw(0, gap_max)));
+        1:       push_beat(64'(next_random()), KEEP_FIRST, chance(30), int'(draw(0, gap_max)));
+        default: push_beat(64'(next_random()), KEEP_SECOND, 1'b0, int'(draw(0, gap_max)));
+      endcase
+    endfunction
+
+    function automatic expected_frame queue_frame(int stripes, logic [95:0] segments[$], bit exact = 1);
+      for (int index = 0; index < segments.size(); index++) begin
+        if (odd_beats && chance(15)) push_noise();
+        push_beat(segments[index][63:0], KEEP_FIRST, odd_beats && chance(10), int'(draw(0, gap_max)));
+        if (odd_beats && chance(10)) push_beat(64'(next_random()), other_keep(), chance(30), 0);
+        push_beat({32'(next_random()), segments[index][95:64]}, KEEP_SECOND, index == segments.size() - 1,
+                  (gap_max > 0 && chance(20)) ? int'(draw(0, gap_max)) : 0);
+      end
+      if (!stream.frame_ended || stream.segments.size() != segments.size())
+        fail($sformatf("bench error: the stream model pairs %0d of %0d segments", stream.segments.size(), segments.size()));
+      return expect_frame(stripes, stream.segments, exact);
+    endfunction
+
+    // After a core reset the beats that still wait at the port are paired afresh. They may form at
+    // most one frame, which takes the given size.
+    function automatic int reparse_waiting_beats(int stripes);
+      int frames;
+      frames = 0;
+      foreach (segment_beats[index]) begin
+        stream.take(segment_beats[index].data, segment_beats[index].keep, segment_beats[index].last);
+        segment_beats[index].ends_frame = stream.frame_ended;
+        if (stream.frame_ended) begin
+          if (frames > 0) fail("bench error: more than one frame waits at the port through a core reset");
+          void'(expect_frame(stripes, stream.segments));
+          frames++;
+        end
+      end
+      return frames;
     endfunction
 
     task automatic send_frame(int stripes, logic [95:0] segments[$]);
@@ -704,6 +788,23 @@ module tb_trace_renderer;
     function automatic longint frame_limit(int stripes, int segments);
       return 20000 + 8 * segments + 4000 * stripes;
     endfunction
+
+    // A beat that waits at the port through a core reset must be taken at the first edge at which
+    // s_axis_tready is high, and intake must not wait for the coverage sweep.
+    task automatic check_first_beat(string what);
+      while (rst_n !== 1'b1) @(negedge clk);
+      while (first_take_pending || release_edges == 0) begin
+        @(negedge clk);
+        if (release_edges > 100) begin
+          fail($sformatf("%s: no beat taken in 100 cycles after the core reset", what));
+          return;
+        end
+      end
+      if (first_take_edges != first_ready_edges + 1)
+        fail($sformatf("%s: s_axis_tready rose after clock edge %0d from the release, but the waiting beat was taken at edge %0d",
+                       what, first_ready_edges, first_take_edges));
+      $display("%s: taken at clock edge %0d after the release", what, first_take_edges);
+    endtask
 
     task automatic core_reset(real hold_ns);
       #(core_period * 0.3);
@@ -856,9 +957,10 @@ module tb_trace_renderer;
       ring_check(REG_STATUS, status_expected(), "STATUS after the sweep");
 
       // Unlisted and read-only addresses
-      ring_check(16'h0009, 32'h0, "unlisted register 0x0009");
-      ring_write(16'h0009, 32'hFFFF_FFFF);
-      ring_check(16'h0009, 32'h0, "unlisted register 0x0009 after a write");
+      ring_check(16'h000A, 32'h0, "unlisted register 0x000A");
+      ring_write(16'h000A, 32'hFFFF_FFFF);
+      ring_check(16'h000A, 32'h0, "unlisted register 0x000A after a write");
+      ring_check(REG_DROPPED_BEATS, 32'h0, "DROPPED_BEATS after reset");
       ring_write(16'h0200, 32'h1234_5678);
       ring_check(16'h0200, 32'h0, "unlisted register 0x0200");
       ring_write(REG_ID, 32'h0);
@@ -896,6 +998,22 @@ module tb_trace_renderer;
       segments.push_back(segment(200, 500, 15000, 20, 64, 0, 0));
       send_frame(2, segments);
       wait_done(frame_limit(2, 2), "second smoke frame");
+      check_counters();
+
+      // A second beat with no first beat held is discarded, and its tlast ends the frame
+      segments.delete();
+      segments.push_back(segment(2000, 40, 2600, 300, 48, 1, 0));
+      segments.push_back(segment(7000, 10, 7000, 500, 64, 0, 1));
+      segments.push_back(segment(9000, 300, 11000, 330, 32, 1, 0));
+      foreach (segments[index]) begin
+        push_beat(segments[index][63:0], KEEP_FIRST, 1'b0, 0);
+        push_beat({32'(next_random()), segments[index][95:64]}, KEEP_SECOND, 1'b0, 0);
+      end
+      push_beat(64'(next_random()), KEEP_SECOND, 1'b1, 0);
+      if (!stream.frame_ended) fail("bench error: the stream model keeps the frame open");
+      void'(expect_frame(2, stream.segments));
+      wait_done(frame_limit(2, 3), "frame ended by a discarded beat");
+      ring_check(REG_SEGMENTS, 32'h3, "SEGMENTS of a frame ended by a discarded beat");
       check_counters();
 
       // Core reset with the synchronizer bypassed
@@ -1139,6 +1257,27 @@ module tb_trace_renderer;
       gap_max = 0;
       wait_done(frame_limit(STRIPES, LIST_ENTRIES), "second overflowing frame");
       check_counters();
+
+      // The same without gaps, so that the kept and dropped segments at the list's end follow each other closely
+      segments.delete();
+      for (int index = 0; index < LIST_ENTRIES + 2; index++) begin
+        x0 = draw(0, 16300);
+        y0 = draw(-20, 1000);
+        segments.push_back(segment(x0, y0, x0 + draw(-60, 60), y0 + draw(0, 60), draw(8, 40), index % 2, 0));
+      end
+      send_frame(STRIPES, segments);
+      wait_done(frame_limit(STRIPES, LIST_ENTRIES), "overflowing frame without gaps");
+      check_counters();
+
+      // DROPPED_BEATS stops at its largest value
+      for (int index = 0; index < 65540; index++) push_beat(64'(next_random()), other_keep(), chance(5), 0);
+      while (segment_beats.size() != 0) begin
+        @(negedge clk);
+        if (cycle > 2000000) abort("watchdog: discarded beats were not taken");
+      end
+      check_counters();
+      ring_write(REG_DROPPED_BEATS, 32'h0);
+      ring_check(REG_DROPPED_BEATS, 32'h0, "DROPPED_BEATS after the clear");
     endtask
 
     // Strokes of the rewritten die stand apart, so that each can be judged alone.
@@ -1318,6 +1457,7 @@ module tb_trace_renderer;
       wait_done(limit, "random frames");
       ready_mode = READY_ALWAYS;
       check_counters();
+      ring_write(REG_DROPPED_BEATS, 32'h0000_0001);
 
       // A correction rewritten between frames
       write_random_corrections(4, 64, 2047);
@@ -1325,6 +1465,8 @@ module tb_trace_renderer;
       for (int index = 0; index < 50; index++) segments.push_back(random_segment(stripes, 4));
       send_frame(stripes, segments);
       wait_done(frame_limit(stripes, 50), "frame after new corrections");
+      ring_check(REG_SEGMENTS, 32'd50, "SEGMENTS of a frame with discarded beats");
+      $display("random: %0d beats discarded since the last clear", dropped_beats_expected());
       check_counters();
     endtask
 
@@ -1477,6 +1619,49 @@ module tb_trace_renderer;
       end
     endtask
 
+    // A frame streams in, and the core is reset in the cycle after the first beat (split) or the
+    // second beat of segment `cut` is taken. The beats after it wait at the port through the reset,
+    // and what the stream model makes of them is drawn with CONTROL's reset size. A frame of
+    // `next_stripes` follows.
+    task automatic reset_in_stream(int stripes, int count, int cut, bit split, int next_stripes);
+      logic [95:0] segments[$];
+      int          first;
+      int          rest_frames;
+      int          rest_stripes;
+
+      if (segment_beats.size() != 0) fail("bench error: beats still wait before a reset in the stream");
+      set_stripes(stripes);
+      for (int index = 0; index < count; index++) segments.push_back(random_segment(stripes, 3));
+      first = segment_beats_taken;
+      gap_max = 2;
+      send_frame(stripes, segments);
+      gap_max = 0;
+
+      marked_beat_due = 0;
+      marked_beat = first + 2 * cut + (split ? 0 : 1);
+      wait (marked_beat_due);
+      marked_beat = -1;
+      marked_beat_due = 0;
+      @(posedge clk);
+      core_reset(3 * core_period);
+      rest_stripes = control_value + 1;
+      rest_frames = reparse_waiting_beats(rest_stripes);
+      if (rest_frames != ((cut < count - 1) ? 1 : 0)) fail("bench error: the stream model finds the wrong number of frames after the cut");
+      check_first_beat(split ? "second beat held through a core reset" : "first beat held through a core reset");
+      wait_done(frame_limit(rest_stripes, count), "rest of a frame cut by a core reset");
+      while (segment_beats.size() != 0) @(negedge clk);
+      repeat (4) @(negedge clk);
+      ring_check(REG_SEGMENTS, 32'(count - 1 - cut), "SEGMENTS after the rest of a cut frame");
+      check_counters();
+
+      set_stripes(next_stripes);
+      segments.delete();
+      for (int index = 0; index < 50; index++) segments.push_back(random_segment(next_stripes, 3));
+      send_frame(next_stripes, segments);
+      wait_done(frame_limit(next_stripes, 50), "frame after a reset in the stream");
+      check_counters();
+    endtask
+
     // Core resets in mid-render, across the handshake of a write, and as an access arrives.
     task automatic test_core_reset();
       logic [95:0]     segments[$];
@@ -1567,21 +1752,11 @@ module tb_trace_renderer;
                outcomes[0], outcomes[1], outcomes[2]);
       if (outcomes[1] == 0) $display("core reset across a pair write: no reset fell between the write and its acknowledge");
 
-      // An even word that a reset refused is not staged, so the odd word after it is written alone
-      write_correction(PAIR_DIE + 1, 32'(next_random()), 32'(next_random()));
-      data[0] = correction_table[2*(PAIR_DIE+1)];
-      data[1] = ~correction_table[2*(PAIR_DIE+1)+1];
-      write_across_reset(REG_CORRECTION + 16'(2 * (PAIR_DIE + 1)), ~data[0], last_missed - 6, 0, status);
-      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("write cut by a reset %0d cycles into its frame: status %h", last_missed - 6, status));
-      repeat (40) @(negedge ring_clk);
-      ring_write(REG_CORRECTION + 16'(2 * (PAIR_DIE + 1) + 1), data[1]);
-      check_correction(PAIR_DIE + 1);
-
-      // Nothing is staged after a reset, so an odd word is written alone
-      core_reset(3 * core_period);
-      repeat (10) @(negedge ring_clk);
-      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100);
-      check_correction(2);
+      // Resets in the segment stream
+      // Between the beats of a segment, between two segments, and before the second beat of a frame's last segment
+      reset_in_stream(3, 120, 50, 1, 3);
+      reset_in_stream(2, 90, 30, 0, 2);
+      reset_in_stream(2, 40, 39, 1, 1);
 
       // A full frame from swept coverage and kept corrections
       wait_sweep();
@@ -1592,6 +1767,257 @@ module tb_trace_renderer;
       wait_done(frame_limit(2, 60), "frame after the core resets");
       check_counters();
     endtask
+
+    // CORRECTION PAIRS ACROSS CORE RESETS
+    function automatic pair_result_t pair_result(logic [31:0] data[2], logic [31:0] old_pair[2], logic [31:0] new_pair[2]);
+      if (data[0] === new_pair[0] && data[1] === new_pair[1]) return PAIR_NEW;
+      if (data[0] === old_pair[0] && data[1] === old_pair[1]) return PAIR_OLD;
+      if (data[0] === new_pair[0] && data[1] === old_pair[1]) return PAIR_TORN;
+      if (data[0] === old_pair[0] && data[1] === new_pair[1]) return PAIR_ODD_ALONE;
+      return PAIR_OTHER;
+    endfunction
+
+    task automatic read_pair(int die, output logic [31:0] data[2]);
+      ring_read(REG_CORRECTION + 16'(2 * die), data[0]);
+      ring_read(REG_CORRECTION + 16'(2 * die + 1), data[1]);
+    endtask
+
+    // The core reset is asserted at the next clock edge but one and held for three cycles,
+    // then a frame starts in the first ring cycle after the release.
+    task automatic reset_then_send(logic [8:0][7:0] bytes, output longint arrival);
+      @(negedge ring_clk);
+      while (ring_cycle + 2 < ring_last_start + 32) @(negedge ring_clk);
+      @(posedge ring_clk);
+      rst_n = 1'b0;
+      mirror_reset();
+      #(3 * core_period);
+      rst_n = 1'b1;
+      ring_send(bytes, arrival);
+    endtask
+
+    // Position of the last reset, in ring cycles after the edge that took a frame's first byte
+    longint reset_ring_cycle = 0;
+
+    // A new pair for one die in two frames 32 ring cycles apart, with a core reset of three cycles
+    // that falls the given number of core cycles after the even frame's first byte is driven.
+    // The read-back must hold the whole old or the whole new pair, and the outcome must follow from
+    // where the reset fell: a write cannot be taken before its last data byte is in, and a write
+    // answered as done was taken before byte 4 of its answer left.
+    task automatic pair_reset_trial(int die, int offset, output pair_result_t result, output int odd_position);
+      logic [31:0]     old_pair[2];
+      logic [31:0]     new_pair[2];
+      logic [31:0]     data[2];
+      logic [8:0][7:0] even_bytes;
+      logic [8:0][7:0] odd_bytes;
+      logic [7:0]      even_status;
+      logic [7:0]      odd_status;
+      logic [31:0]     echo;
+      longint          even_arrival;
+      longint          odd_arrival;
+      bit              answered;
+      int              even_position;
+      string           where;
+
+      old_pair[0] = correction_table[2*die];
+      old_pair[1] = correction_table[2*die+1];
+      new_pair[0] = ~old_pair[0];
+      new_pair[1] = ~old_pair[1];
+      even_bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * die), new_pair[0]);
+      odd_bytes  = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * die + 1), new_pair[1]);
+      if (ring_frames.size() != 0) ring_frames.delete();
+      ring_wait_spacing();
+      if (ring_cycle % 2 != 0) @(negedge ring_clk);
+      fork
+        begin
+          ring_send(even_bytes, even_arrival);
+          ring_answer(even_bytes, even_arrival, even_status, echo, answered);
+          ring_send(odd_bytes, odd_arrival);
+          ring_answer(odd_bytes, odd_arrival, odd_status, echo, answered);
+        end
+        begin
+          @(negedge ring_clk);
+          repeat (offset) @(posedge clk);
+          #(0.3 * core_period);
+          rst_n = 1'b0;
+          reset_cycle = cycle;
+          reset_ring_cycle = ring_cycle;
+          mirror_reset();
+          #(3 * core_period);
+          rst_n = 1'b1;
+        end
+      join
+      ring_accesses = ring_accesses + 2;
+      read_pair(die, data);
+      result = pair_result(data, old_pair, new_pair);
+      even_position = int'(reset_ring_cycle - even_arrival);
+      odd_position  = int'(reset_ring_cycle - odd_arrival);
+      where = $sformatf("reset in cycle %0d, ring cycle %0d of the even frame, statuses %h %h", reset_cycle,
+                        even_position, even_status, odd_status);
+
+      // Whole pairs only
+      case (result)
+        PAIR_TORN:      fail($sformatf("%s: torn pair, new even word %h with old odd word %h", where, data[0], data[1]));
+        PAIR_ODD_ALONE: fail($sformatf("%s: odd word %h written alone beside old even word %h", where, data[1], data[0]));
+        PAIR_OTHER:     fail($sformatf("%s: pair reads %h %h, neither old %h %h nor new %h %h", where, data[0], data[1],
+                                       old_pair[0], old_pair[1], new_pair[0], new_pair[1]));
+        default: ;
+      endcase
+
+      // Outcome from the statuses
+      // An odd word that finds its even word staged answers done and writes the pair. One that finds the
+      // staging register empty is refused. One that the core took before the reset writes the pair too.
+      if (odd_status === STATUS_DONE && result != PAIR_NEW)
+        fail($sformatf("%s: the odd word answered done, but the new pair did not land", where));
+      if (result == PAIR_NEW && even_status !== STATUS_DONE)
+        fail($sformatf("%s: the new pair landed, but its even word was not accepted", where));
+      if (result == PAIR_NEW && odd_status !== STATUS_DONE && (odd_position < 7 || odd_position >= 20))
+        fail($sformatf("%s: the new pair landed, but the odd word was not accepted and the reset fell outside its frame", where));
+      if (odd_status !== STATUS_DONE && odd_status !== STATUS_NOT_ACCEPTED)
+        fail($sformatf("%s: odd word status %h", where, odd_status));
+
+      // Outcome from the reset's place
+      // Before the even word's last data byte, the even word is taken after the reset or not at all.
+      // After byte 4 of its answer and before the odd word's last data byte, the reset empties the
+      // staging register under a staged word, so the odd word is refused. After byte 4 of the odd
+      // word's answer, the pair has landed.
+      if (even_position < 7) begin
+        if (even_status === STATUS_DONE && odd_status !== STATUS_DONE)
+          fail($sformatf("%s: the odd word after an even word staged since the reset was not accepted", where));
+        if (even_status !== STATUS_DONE && odd_status !== STATUS_NOT_ACCEPTED)
+          fail($sformatf("%s: the odd word after an even word that the reset refused was not refused", where));
+      end else if (even_position >= 20 && odd_position < 7) begin
+        if (even_status !== STATUS_DONE) fail($sformatf("%s: the even word answered before the reset was not accepted", where));
+        if (odd_status !== STATUS_NOT_ACCEPTED || result != PAIR_OLD)
+          fail($sformatf("%s: an odd word after a reset that emptied the staging register was not refused", where));
+      end else if (odd_position >= 20) begin
+        if (odd_status !== STATUS_DONE || result != PAIR_NEW)
+          fail($sformatf("%s: a reset after the odd word's answer undid the pair", where));
+      end
+
+      if (result == PAIR_NEW || result == PAIR_OTHER) begin
+        correction_table[2*die]   = data[0];
+        correction_table[2*die+1] = data[1];
+      end
+      staged_valid = (even_position < 7 && even_status === STATUS_DONE);
+      staged_index = 2 * die;
+      staged_value = new_pair[0];
+    endtask
+
+    // Core resets at every cycle across the staging of an even word and the two table writes of its pair,
+    // then odd words whose staged even word a reset cleared, and fetch's first read after a reset.
+    task automatic test_core_reset_pair();
+      logic [95:0]     segments[$];
+      logic [8:0][7:0] bytes;
+      logic [31:0]     old_pair[2];
+      logic [31:0]     new_pair[2];
+      logic [31:0]     data[2];
+      logic [31:0]     echo;
+      logic [7:0]      status;
+      longint          arrival;
+      bit              answered;
+      pair_result_t    result;
+      int              odd_position;
+      int              counts[5];
+      int              last_old;
+      int              first_new;
+      int              stripes;
+      localparam int PAIR_DIE = 100;
+      localparam int FIRST_OFFSET = 48;
+      localparam int LAST_OFFSET = 408;
+
+      start_up();
+      write_random_corrections(3, 64, 800);
+      write_correction(PAIR_DIE, random_word0(64), random_word1(800));
+
+      // Sweep
+      // Every core cycle from ring cycle 6 of each frame to ring cycle 21, which spans the last data byte
+      // and byte 4 of the answer, and every eighth cycle between the two frames.
+      foreach (counts[index]) counts[index] = 0;
+      last_old  = -1000;
+      first_new = 1000;
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        if (offset > 168 && offset < 288 && offset % 8 != 0) continue;
+        pair_reset_trial(PAIR_DIE, offset, result, odd_position);
+        counts[int'(result)]++;
+        if (odd_position >= 7) begin
+          if (result == PAIR_OLD) last_old = odd_position;
+          if (result == PAIR_NEW && odd_position < first_new) first_new = odd_position;
+        end
+      end
+      $display("core reset across a pair: %0d old pairs, %0d new, %0d torn, %0d odd words alone, %0d other",
+               counts[PAIR_OLD], counts[PAIR_NEW], counts[PAIR_TORN], counts[PAIR_ODD_ALONE], counts[PAIR_OTHER]);
+      if (first_new == 1000) fail("no pair landed when the reset fell after its odd word was taken");
+      if (last_old > first_new)
+        fail($sformatf("a reset in ring cycle %0d of the odd frame left the old pair, one in ring cycle %0d the new",
+                       last_old, first_new));
+      check_correction(PAIR_DIE);
+
+      // Odd word in the first ring cycle after the reset that cleared its even word
+      old_pair[0] = correction_table[2*PAIR_DIE];
+      old_pair[1] = correction_table[2*PAIR_DIE+1];
+      new_pair[0] = 32'(next_random());
+      new_pair[1] = 32'(next_random());
+      ring_write(REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * PAIR_DIE + 1), new_pair[1]);
+      reset_then_send(bytes, arrival);
+      ring_answer(bytes, arrival, status, echo, answered);
+      ring_accesses = ring_accesses + 1;
+      if (status !== STATUS_NOT_ACCEPTED) fail($sformatf("odd word in the first ring cycle after a reset: status %h", status));
+      read_pair(PAIR_DIE, data);
+      result = pair_result(data, old_pair, new_pair);
+      if (result != PAIR_OLD)
+        fail($sformatf("odd word after a reset that cleared its even word: the pair reads %h %h, expected the old %h %h",
+                       data[0], data[1], old_pair[0], old_pair[1]));
+      write_correction(PAIR_DIE, new_pair[0], new_pair[1]);
+      check_correction(PAIR_DIE);
+
+      // Even word in the first ring cycle after a reset, then its odd word
+      new_pair[0] = 32'(next_random());
+      new_pair[1] = 32'(next_random());
+      bytes = ring_bytes(8'h00, 1'b1, REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      reset_then_send(bytes, arrival);
+      ring_answer(bytes, arrival, status, echo, answered);
+      ring_accesses = ring_accesses + 1;
+      if (status !== STATUS_DONE) fail($sformatf("even word in the first ring cycle after a reset: status %h", status));
+      else mirror_write(REG_CORRECTION + 16'(2 * PAIR_DIE), new_pair[0]);
+      ring_write(REG_CORRECTION + 16'(2 * PAIR_DIE + 1), new_pair[1]);
+      check_correction(PAIR_DIE);
+
+      // Odd word long after a reset, with nothing staged since
+      core_reset(3 * core_period);
+      repeat (10) @(negedge ring_clk);
+      ring_refused(REG_CORRECTION + 16'(2 * 2 + 1), correction_table[2*2+1] ^ 32'h0000_0100, "odd word with nothing staged since a reset");
+      check_correction(2);
+
+      // Staging without resets
+      // The staged word stays after its pair, so a second odd word writes the pair again. An odd word
+      // while another die's even word is staged is written alone.
+      write_correction(2, random_word0(64), random_word1(800));
+      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), random_word1(800));
+      check_correction(2);
+      ring_write(REG_CORRECTION + 16'(2 * 2), random_word0(64));
+      ring_write(REG_CORRECTION + 16'(2 * 1 + 1), random_word1(800));
+      check_correction(1);
+      check_correction(2);
+      ring_write(REG_CORRECTION + 16'(2 * 2 + 1), random_word1(800));
+      check_correction(2);
+
+      // A frame waits at the port through a reset, so fetch reads the table in its first cycles
+      segments.delete();
+      for (int index = 0; index < 40; index++) segments.push_back(random_segment(4, 3));
+      for (int index = 0; index < 40; index += 3) segments[index][82:76] = 7'(PAIR_DIE);
+      rst_n = 1'b0;
+      mirror_reset();
+      stripes = control_value + 1;
+      expected_frames.delete();
+      send_frame(stripes, segments);
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      check_first_beat("a frame held through a core reset");
+      wait_done(frame_limit(stripes, 40), "frame held through a core reset");
+      check_counters();
+    endtask
+
   endclass
 
   // WATCHDOG
@@ -1617,6 +2043,7 @@ module tb_trace_renderer;
       "correction": runner.test_correction();
       "ring_reset": runner.test_ring_reset();
       "core_reset": runner.test_core_reset();
+      "core_reset_pair": runner.test_core_reset_pair();
       "stalls":     runner.test_stalls();
       "narrow":     runner.test_narrow();
       "overflow":   runner.test_overflow();
