@@ -108,15 +108,16 @@ set ir_drop_limit 2.0               ;# percent of the supply on each rail
 # channel was full and one span engine spilled across column 2, so they take 55%.
 set place_density 0.55
 set horizontal_channel_density 40
+# Channel 1-2 over columns 2 and 3 held 1,016 of the 2,575 overflowing gcell edges, all of them
+# horizontal, and over two thirds of their nets were the span engines' own, whose cells the
+# placer had put there. Capped at 20%, the engines stay in the vertical channels.
+set channel_12_density 20
 set west_channel_density 55         ;# channels 1-2 and 2-3 over column 1
 set south_channel_density 20
 set side_gap_density 15             ;# the side gaps and the north gap are routing space
-# Setup margins follow the slack that each stage's endpoints lost by extraction (stage-margins
-# report, 95th percentile): place 2.58, clock tree 2.29 and global route 0.85 ns. Repair to
-# the global-route figure alone doubled the overflow (14,822 gcell edges against 8,120) and
-# detailed routing did not converge, so no stage keeps a margin for now, and setup is closed
-# by the ECO stage on extracted wires.
-set place_setup_margin 0.0
+# Each stage's setup margin covers the 95th percentile of the slack that its 200 worst
+# endpoints lose by sign-off's extraction (stage-margins report).
+set place_setup_margin 0.5
 set tie_separation 2.0
 
 # CLOCK TREE
@@ -148,7 +149,7 @@ set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
-set cts_setup_margin 0.0
+set cts_setup_margin 0.45
 # Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
 # too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
 # slack after global route.
@@ -169,7 +170,7 @@ set layer_adjustment(met4) 0.1
 # placer holds to 55% or less, keep the kit's usual 0.2 of met1 for pins, and the macro rows
 # with the vertical channels keep 0.45.
 set channel_met1_adjustment 0.2
-set grt_setup_margin 0.0
+set grt_setup_margin 0.4
 # Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
 # Keeping 40% in hand here took 13,900 buffers for 17,600 nets, so these are left to the ECO
 # stage, which repairs on extracted wires.
