@@ -1,73 +1,83 @@
 Integration notes
 =================
 
-The trace renderer is handed over as a hard block with its abstract, timing models, parasitics and netlist.
-These notes give what the chip level needs to place it, feed it, clock it and time it.
-The figures come from the layout run that the README names.
+The trace renderer is handed over as a flat hard block on sky130hd, with its layout, abstract, netlist, parasitics, timing models and constraints.
+It takes segments from host fetch on its west edge and sends stripes to the formatter from its east edge, both on 64-bit AXI4-Stream at 75 MHz, and is configured over a byte-wide register ring at 10 MHz.
+What the ports carry is specified in the interface description, and these notes give what the chip needs to place, feed, clock, test and time the block.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File after ``make views``
-     - Note
-   * - Layout
-     - ``build/layout/final.gds``
-     - Kit cells and SRAMs merged, pin shapes on datatypes 16 and 20
-   * - Abstract
-     - ``build/layout/trace_renderer.lef``
-     - Pins on met2 and met3, supply pins on met5, obstructions on met1 to met4
-   * - Timing models
-     - ``build/layout/trace_renderer_ss_100C_1v60.lib``, ``..._ff_n40C_1v95.lib``
-     - Each written in a session with its corner alone, from constraints without driving cells
-   * - Netlist
-     - ``build/layout/final.v``
-     - With scan chains stitched
-   * - Parasitics
-     - ``build/layout/trace_renderer_ss_100C_1v60.spef``, ``..._ff_n40C_1v95.spef``
-     - From the kit's extraction rules, maximum and minimum
-   * - Constraints
-     - ``constraints/trace_renderer.sdc``
-     - One file for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+Figures come from the sign-off run of commit ``446de25`` and the project's own reports on that layout, unless a table names another source.
+That layout predates two RTL changes (fetch takes the beat position from ``s_axis_tkeep``, and the correction port is driven from flops without reset) and the flow's repair on global routes at placement and clock tree, so its figures will move with the next layout.
+Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 2.36 by 1.48 mm, with the core 5 um inside the die edge.
-Every signal pin lies on the edge given in the interface description, on met3 (west and east) or met2 (south).
-
-- The segment stream enters on the west edge, level with the channel between the list row and the middle row, where fetch sits.
-- The stripe stream leaves on the east edge, level with the channel between the two coverage buffers, where the drain sits.
-- Ring, clocks, resets and test pins are on the south edge, with ``clk`` at the south centre.
-
-Host fetch abuts the west edge, so the segment stream's 5.3 ns outside the block is a short route.
-The formatter sits across the die, and the stripe stream's 6.7 ns outside the block must cover that route and its repeaters.
-
-Power
------
-
-The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, 1.6 um wide on a 27.2 um pitch in each net's pattern, starting 13.6 um above the core's lower edge.
-They cross the whole block, SRAMs included, so the chip's met5 grid joins them by continuing on the same pitch.
-The SRAMs take their supplies ``vccd1`` and ``vssd1`` from the same nets.
-
-The block's own static IR drop is held to 2% per rail with every SRAM taken at 6 mW, fed at the met5 straps.
-The chip's drop from its bumps to those straps adds to it, so the chip budget must leave the block its 2%.
-
-Clock
------
-
-``clk`` drives a tree built inside the block.
-Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion delay is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
-The tree is a hand-placed spine from the pin along the south channel and up both inner vertical channels to 42 taps.
-
-We measure it with ``make clock-signoff`` on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
-The figures are the late arrivals of the rising edge, derates included, at all 8,127 sinks (8,109 register clock pins and the 18 SRAM clock pins).
-The target fails when the latest exceeds 3.5 ns at ss or the skew exceeds 0.6 ns at any corner.
+The block is a rectangle of 2365.26 by 1481.96 um, with its origin at the lower left corner.
+Signal pins lie on the die edge, on met3 on the west and east edges and on met2 on the south edge.
+The stream pins stand at the mouths of the channels that hold fetch and the drain, so that their wires inside the block stay short.
 
 .. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Layer
+     - Count
+     - Place (um)
+   * - Segment stream
+     - ``s_axis_*``
+     - west
+     - met3
+     - 75
+     - y 936.0 to 1063.9
+   * - Stripe stream
+     - ``m_axis_*``
+     - east
+     - met3
+     - 73
+     - y 438.3 to 536.2
+   * - Ring, with its clock and reset
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - south
+     - met2
+     - 20
+     - x 708.6 to 726.1
+   * - Core clock
+     - ``clk``
+     - south
+     - met2
+     - 1
+     - x 1182.89
+   * - Core reset, scan and test
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - met2
+     - 21
+     - x 2.1 to 2362.8
+   * - Supplies
+     - ``VPWR``, ``VGND``
+     - across the block
+     - met5
+     - 54 straps each
+     - see Power
+
+The pin counts are those of the abstract read back alone with the kit's technology LEF (run record "Hand-off views"), and the places are those of the final DEF.
+Host fetch abuts the west edge, so the segment stream's budget outside the block is a short route.
+The formatter sits across the die, and the stripe stream's budget outside the block must cover that route and its repeaters.
+
+Clocks
+------
+
+``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 42 taps.
+Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
+``ring_clk`` is asynchronous to ``clk`` and has its own small tree, which only the ring ports and the handshake's synchronizers use.
+
+``make clock-signoff`` measures the core clock on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
+Its figures are the late arrivals of the rising edge, derates included, at all 8,127 sinks (8,109 register clock pins and the 18 SRAM clock pins).
+The 86 clock gates are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
+
+.. list-table:: Core clock at every sink
    :header-rows: 1
 
    * - Corner
@@ -91,92 +101,291 @@ The target fails when the latest exceeds 3.5 ns at ss or the skew exceeds 0.6 ns
      - 1.186
      - 0.164
 
-The 86 clock gates are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree (1.56 to 2.43 ns at ss).
-Sign-off's mean arrival, midway between early and late, is 2.78 ns at ss, 1.57 ns at tt and 1.06 ns at ff.
-The timing models carry the measured insertion.
+At the 148 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
+The chip must add a delay at the block's ``clk`` pin so that these registers are clocked with the neighbours' port registers: the neighbours' latency less the mean.
+We take the neighbours' port registers at 3.5 ns at ss as their latest arrival, and at 3.17 ns (3.5 x 0.95 / 1.05) as their earliest.
+At tt and ff their latency is an estimate, the ss figure scaled as the block's own mean arrival scales.
+A chain of the kit's clock buffers scales across corners as the block's own tree does, so one chain gives all three delays.
 
-``ring_clk`` is asynchronous to ``clk`` and has its own small tree.
-Only the ring ports and the handshake's synchronizers use it.
-
-Port timing
------------
-
-The stream ports are registered at the boundary.
-Their budgets are the specification's, 5.3 ns outside the block on the segment stream and 6.7 ns on the stripe stream, in both directions.
-Sign-off counts them from the block's mean clock arrival, but the neighbours' port registers sit at the ends of their own 3.5 ns trees.
-The block's insertion at its 148 stream port registers is given below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
-
-.. list-table::
+.. list-table:: Core clock at the stream port registers
    :header-rows: 1
 
    * - Corner
      - Earliest (ns)
      - Mean (ns)
      - Latest (ns)
+     - Neighbours' latest (ns)
      - Delay to add at ``clk`` (ns)
+     - Neighbour early by at most (ns)
    * - ss_100C_1v60
      - 2.511
      - 2.782
      - 3.038
+     - 3.50
      - 0.72
+     - 0.70
    * - tt_025C_1v80
      - 1.423
      - 1.577
      - 1.747
+     - 1.98, estimate
      - 0.40, estimate
+     - 0.28
    * - ff_n40C_1v95
      - 0.949
      - 1.061
      - 1.185
+     - 1.33, estimate
      - 0.27, estimate
+     - 0.15
 
-The last column is the delay that the chip must add at the block's ``clk`` pin so that the block's port registers are clocked with the neighbours', that is the neighbours' latency less the mean above.
-A chain of the kit's clock buffers scales across corners as the block's own tree does, so one chain gives all three figures.
+Once the chip adds that delay, a neighbour's port registers can still be clocked ahead of the block's mean by the neighbour's own skew, which the specification does not give.
+The block holds its stream inputs against a neighbour that is early by up to its input hold slack against the mean, the last column.
+The chip must keep the neighbours' port registers within those figures.
 
-We take the neighbours' port registers at 3.5 ns at ss as their latest arrival, and at 3.17 ns (3.5 x 0.95 / 1.05) as their earliest.
-At tt and ff the neighbours' latency is an estimate, the ss figure scaled as the block's own mean arrival scales, which gives 1.98 and 1.33 ns as the latest.
+Port budgets
+------------
 
-Until the chip adds that delay, the neighbours launch and capture later than the block.
-The constraints therefore add an offset to the maximum delay of each stream input, and give each stream output a minimum delay of minus the offset, so that the block's outputs hold until the later neighbour has captured them.
-The offset is the neighbours' latest arrival less the block's mean arrival under the early derate (0.95), because a hold check at an output reads the reference register at its early arrival.
+The constraints (``constraints/trace_renderer.sdc``) count every port budget from the block's mean clock arrival at its registers, which sign-off takes as a reference register near that mean at each corner.
+Every stream and ring port is registered at the boundary, and no path runs from one port to another.
 
 .. list-table::
    :header-rows: 1
 
+   * - Ports
+     - Clock
+     - Outside the block, maximum (ns)
+     - Outside the block, minimum (ns)
+     - Note
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast`` (in)
+     - ``clk``
+     - 5.3 plus the neighbour offset
+     - 0
+     - In the layout of ``446de25``, ``s_axis_tkeep`` was unread and had no path
+   * - ``s_axis_tready`` (out)
+     - ``clk``
+     - 5.3
+     - minus the neighbour offset
+     -
+   * - ``m_axis_tready`` (in)
+     - ``clk``
+     - 6.7 plus the neighbour offset
+     - 0
+     -
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser`` (out)
+     - ``clk``
+     - 6.7
+     - minus the neighbour offset
+     - 20 fF of load
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - ``ring_clk``
+     - 45
+     - 0
+     - Not timed in shift
+   * - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``clk``
+     - 40% of the period, 20 in shift
+     - 0
+     - Not timed in the functional mode
+   * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``ring_clk``
+     - 40% of the period, 20 in shift
+     - 0
+     - Not timed in the functional mode
+   * - ``rst_n``, ``ring_rst_n`` (in)
+     - none
+     - 13.333 from the pin to every first stage, clock latency ignored
+     - no hold check
+     - See Resets
+
+Every input is driven by the kit's ``buf_2`` in the constraints, and every output carries 10 fF unless the table says otherwise.
+Both clocks have 0.4 ns of setup and 0.05 ns of hold uncertainty, the cells and wires 5% of derate each way and the SRAMs 10%.
+Every net is held to 0.5 ns of slew.
+In shift the stream and ring inputs are held still and their outputs are not timed.
+
+Until the chip adds the balancing delay at ``clk``, the neighbours launch and capture later than the block.
+The constraints therefore add an offset to the maximum delay of each stream input, and give each stream output a minimum delay of minus the offset, so that the block's outputs hold until the later neighbour has captured them.
+The offset is the neighbours' latest arrival less the block's mean arrival under the early derate (0.95), because a hold check at an output reads the reference register at its early arrival.
+No credit is taken the other way, so inputs keep a minimum delay of 0 and outputs their full maximum delay.
+
+.. list-table:: Neighbour offset
+   :header-rows: 1
+
    * - Corner
-     - Neighbours' latest (ns)
-     - Block mean (ns)
+     - Block mean, sign-off (ns)
      - Offset (ns)
    * - ss_100C_1v60
-     - 3.50
      - 2.784
      - 0.86
    * - tt_025C_1v80
-     - 1.98
      - 1.571
-     - 0.49
+     - 0.49, estimate
    * - ff_n40C_1v95
-     - 1.33
      - 1.055
-     - 0.33
+     - 0.33, estimate
 
-No credit is taken the other way, so inputs keep a minimum delay of 0 and outputs their full maximum delay.
-In sign-off each corner is timed in its own session and takes its own offset.
-The flow times both corners in one session, so it takes the ss offset for input setup and the ff offset for output hold.
+Sign-off times each corner in its own session with that corner's offset.
+The flow times both of its corners in one session, so it takes the ss offset for input setup and the ff offset for output hold.
+``make port-timing`` also times every stream port against virtual clocks that carry the neighbours' latency, with the specification's budgets and minimum delays of 0, and fails on a negative slack, a port without a path or a missing section of a report.
 
-Once the chip adds the balancing delay, a neighbour's port registers can still be clocked ahead of the block's mean by the neighbour's own skew, which the specification does not give.
-The block holds its stream inputs against a neighbour that is early by up to its input hold slack against the mean: 0.70 ns at ss, 0.28 ns at tt and 0.15 ns at ff on the current layout.
-The chip must keep the neighbours' port registers within those figures.
+Resets
+------
 
-``make port-timing`` times every stream port at ss, tt and ff against virtual clocks that carry the neighbours' latency, with the specification's budgets and minimum delays of 0, beside the constraints' own budgets.
-``s_axis_tkeep`` is unread and has no path.
-The target fails on a negative slack, a port without a path or a missing section of a report.
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low.
+Each asserts at once and is released inside the block through a two-stage synchronizer of its own clock, and the core reset also reaches the ring node through a ring-domain synchronizer.
+The reset wires are bounded to one core period, 13.333 ns from the pin to every first stage, so that a release reaches every synchronizer within a cycle.
+The chip must meet that bound on its side as the constraints state it (see Views for the timing model).
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each is released inside the block through a two-stage synchronizer.
-``test_mode`` bypasses both synchronizers and must be low in functional operation.
-Scan uses ``scan_en`` and eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk`` (bit 8), shifted at 20 MHz.
-The SRAMs' chip selects are off while ``scan_en`` is high.
-After scan, the correction table must be written again, and the coverage buffers are cleared by the sweep that follows the next core reset.
+   * - Reset
+     - While it is asserted
+     - After it is released
+   * - ``rst_n`` alone
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. The pipeline, buckets, registers and counters are cleared, and the corrections are kept. The ring goes on forwarding frames, and a frame addressed to the block gets status 0x02
+     - The block is in intake and takes segments, while the coverage sweep runs for 512 cycles and render waits for it. ``CONTROL`` is back at 64 stripes and the correction staging register is empty. The core ignores ring requests for 40 cycles
+   * - ``ring_rst_n`` alone
+     - The node takes no frame and sends nothing (``ring_out_valid`` low), and a frame in the node is dropped. The core and both streams carry on, and an access that the core has already seen is finished
+     - The node takes frames once its synchronizer has released
+   * - Both
+     - Both of the above
+     - Both of the above
+
+A core reset cuts an open frame on the segment stream, and the interface description, section Frame cut by a core reset, says how fetch takes the rest of it.
+
+Scan and test
+-------------
+
+Scan is full, with every flop on one of nine chains, and shifts at 20 MHz on both clocks.
+No chain crosses a clock domain, and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops in each
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - 1,013 to 1,014
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - 158
+
+The chain lengths are those of the layout of commit ``446de25``, and the scan flush passes on all nine chains of its final netlist.
+
+- ``scan_en`` high shifts every chain and opens every clock gate through its test enable. The SRAMs' chip selects are held off while it is high, so shift never writes a macro.
+- ``test_mode`` bypasses both reset synchronizers, so that scan controls reset. It must be high for the whole test and low in functional operation.
+- While the chains shift, the tester holds both resets high and the stream and ring inputs still.
+- After scan, the correction table must be written again, and the coverage buffers are cleared by the sweep that follows the next core reset.
+
+Power
+-----
+
+The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, horizontal and as long as the core is wide (x 5.06 to 2360.26 um).
+They cross the whole block, SRAMs included, so the chip's met5 grid joins them by continuing on the same pitch.
+The SRAMs take their supplies ``vccd1`` and ``vssd1`` from the same nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Width (um)
+     - Pitch (um)
+     - First strap centre (um)
+     - Straps
+   * - ``VPWR``
+     - 1.6
+     - 27.2
+     - y 19.04, 13.6 above the core's lower edge
+     - 54
+   * - ``VGND``
+     - 1.6
+     - 27.2
+     - y 32.64, halfway between the ``VPWR`` straps
+     - 54
+
+The specification holds static IR drop to 2% on each rail with every SRAM taken at 6 mW.
+Sign-off feeds each net at its met5 straps and takes the power of the workload below.
+The chip's drop from its bumps to those straps adds to the block's, so the chip's budget for its own drop must leave the block its 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rests on
+   * - Power on the workload, functional mode, tt_025C_1v80
+     - 126.0 mW, estimate
+     - The cells' 35.8 mW, the SRAMs' 36.2 mW from their typical-only Liberty views, and 6 mW added for each of the nine SRAMs
+   * - Static IR drop, ``VPWR``
+     - 0.049% (0.879 mV at ``u_cov_3``), estimate
+     - That power
+   * - Static IR drop, ``VGND``
+     - 0.050% (0.908 mV at ``u_cov_1``), estimate
+     - That power
+
+SRAM figures
+------------
+
+The kit gives the SRAMs a typical Liberty view only, which every corner reads, derated by 10% each way in the constraints.
+These figures rest on it and are estimates:
+
+- every slack on a path that starts or ends at an SRAM, at every corner, and the port slacks of the timing models on those paths
+- the SRAMs' clock-to-data, which sets what is left of the half cycle from the falling edge to the first register
+- the load limit of the SRAM outputs and the input capacitance of every SRAM pin, the clock pins included
+- the SRAMs' power, and the power and IR drop above
+
+Views
+-----
+
+``make views`` writes every view from the final layout and gathers them in ``build/views`` with a ``MANIFEST`` that gives each file's checksum, size and content, and the checksum of the database they were written from.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views``
+     - Content
+   * - Layout
+     - ``final.gds``
+     - The final DEF merged with the kit's cells and SRAMs, pin shapes copied from datatype 16 to 20 so that the chip's wires meet them
+   * - Abstract
+     - ``trace_renderer.lef``
+     - Signal pins on met2 and met3, supply straps on met5, obstructions on li1 and met1 to met4 alone, so that the chip can route met5 between the straps
+   * - Netlist
+     - ``final.v``
+     - The final netlist with the scan chains stitched, physical cells left out
+   * - Parasitics
+     - ``trace_renderer_<corner>.spef``
+     - OpenROAD's extraction with the kit's rules (max, nom and min for ss, tt and ff) and the set-up's cut resistances, the same that sign-off reads
+   * - Timing models
+     - ``trace_renderer_<corner>.lib``
+     - One for each corner, from that corner's SPEF and the functional constraints without driving cells, with propagated clocks. The checks at the inputs hold the clock insertion and the block's derates, and the clock-to-output arcs hold the insertion and take the chip's derate as any cell does
+   * - Constraints
+     - ``trace_renderer_<mode>_<corner>.sdc``
+     - The source constraints read in one mode at one corner on the final layout and written out whole, so that each file stands alone, sources nothing and holds its budgets as numbers against that corner's reference register
+   * - Manifest
+     - ``MANIFEST``
+     -
+
+``make views-check`` reads the abstract back with the kit's technology LEF alone, the constraints of both modes at ss and ff against the source constraints, and the models of ss and ff against the flat block, port by port.
+The run record "Hand-off views" gives its results.
+
+The views have these known limits:
+
+- The timing models hold the reset ports' recovery arcs from the clock port with the clock insertion, while the constraints bound the reset wires with a maximum delay that ignores clock latency. The models therefore read that bound better by about the insertion of the reset synchronizers, and the chip must time the bound on the netlist and SPEF, or add that insertion to its own bound.
+- The timing models are of the functional mode alone. The scan ports have no arcs in them, and shift timing at the chip needs the netlist with the shift constraints.
+- The SRAM paths of every model rest on the typical-only SRAM views and are estimates.
+- The tt model and constraints are not read back against the flat block.
+- The views step reads the source constraints without naming the corner, so every constraints file takes the neighbour offset as the flow does (ss for the input maximum, ff for the output minimum) rather than its own corner's. No views have been built since the offsets came in, so this is read from the scripts and not seen in a file.
+
+Open items
+----------
+
+FIGURES: open items

@@ -1,0 +1,552 @@
+Flow library
+============
+
+The flow is a small Tcl library driven by make.
+It takes the synthesized netlist through floorplan, placement, clock tree, global and detailed routing, an ECO, a slew and load repair and a final stage, and then writes the hand-off views.
+Each stage reads the database that the stage before it saved, runs a plain sequence of OpenROAD commands and saves its own database, DEF and SDC in ``build/layout``.
+The stages run in the router, which ``tools/tools.mk`` names as ``PNR_RUN`` with a fixed thread count (``THREADS``).
+Extraction for the sign-off reports and the views runs in OpenROAD.
+
+A stage is redone when the content of one of its inputs changes, not its date.
+Its ``.inputs`` file lists the checksums of the scripts, settings, constraints, technology files and the previous database that it reads, and make rewrites that file only when a checksum differs.
+A stage that fails keeps its database as ``<stage>.failed.odb`` for a look, prints the end of its log and stops make.
+The lines that a stage prints for the record start with ``FLOORPLAN``, ``CLOCK``, ``ROUTE``, ``ECO``, ``LIMITS`` or ``FINAL``, and make repeats them after the stage.
+
+The technology set-up (``make tech``) runs before synthesis and writes ``build/tech``, which every stage and synthesis read.
+It is redone in the same way when one of its scripts changes (``build/tech/setup.inputs``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Scripts
+     - What it does
+   * - floorplan
+     - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_replace.tcl``, the block's ``macros.tcl`` and ``pins.tcl``
+     - Sizes the core from the netlist, places the macros, taps and pins, builds the power grid and swaps every flop for its scan twin
+   * - place
+     - ``place``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``scripts/endpoint_slack.tcl``, the block's ``place_regions.tcl``
+     - Global placement under the block's density caps, scan stitching, port buffers, tie cells, repair of limits and setup on global routes, legalization, and the checks of constraints, unconstrained endpoints, macros and supplies
+   * - cts
+     - ``cts``
+     - ``flow/cts.tcl``, ``flow/clock_balance.tcl``, ``scripts/clock_report.tcl``, the block's ``clock.tcl``
+     - The block's own clock structure, the tree builder below it, balancing of the trees, then repair of setup and hold on global routes and legalization
+   * - grt
+     - ``grt``
+     - ``flow/route.tcl`` (``ROUTE_STAGE=grt``), the block's ``route_regions.tcl``
+     - Global routing, repair of limits, antennas, setup and hold on the global routes, and the route guides for detailed routing
+   * - drt
+     - ``route``
+     - ``flow/route.tcl`` (``ROUTE_STAGE=drt``)
+     - Detailed routing along the guides, with up to three rounds of antenna repair, and a stop on any router violation
+   * - eco
+     - ``eco``
+     - ``flow/eco.tcl``, the router's hook in ``tools/``
+     - Repair of limits, setup and hold on the routed block's extracted wires, with only the touched nets routed again
+   * - limits
+     - none of its own (``final`` runs it)
+     - ``flow/limits.tcl``, ``scripts/extract_rc.tcl``
+     - Rounds of slew and load repair on OpenROAD's extraction, the one that sign-off reads, until none is over its limit
+   * - final
+     - ``final``
+     - ``flow/final.tcl``, ``scripts/gds_merge.py``
+     - Fill, the router's extraction at each corner, timing, limits, antennas, clock and grid reports, static IR drop, the netlist without physical cells, and the merged GDS
+   * - views
+     - ``views``
+     - ``flow/views/*.tcl``, ``flow/views/manifest.py``, ``scripts/extract_rc.tcl``
+     - SPEF, constraints and a timing model for each corner, the abstract, and ``build/views`` with its manifest, as the integration notes list them
+
+Placement and the clock tree repair setup on estimates from global routes of their own (``estimate_on_global_routes`` in ``flow/session.tcl``).
+Placement estimates run straight through the SRAMs and the crowded channels, and read up to 2.2 ns more slack on the longest setup paths than the global routes of the same placement, which go round them.
+Each of these estimates reads the layer values of the set-up and the block's route adjustments, as global route does.
+
+The ECO stage calls the router's own repair of a routed block where ``tools/pnr_hooks.tcl`` defines one, or else extracts both corners itself and repairs with OpenROAD's commands.
+Setting ``ECO_SPEF_DIR`` makes it read sign-off's parasitics instead.
+
+Settings by stage
+-----------------
+
+The block's settings stand in ``flow/trace_renderer/config.tcl``, in the order of the stages.
+The tables give the main ones, with the reason that the config's comments record.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``core_aspect``, ``core_utilization``
+     - 1.6, 0.45
+     - The specification's rectangle and starting utilization
+   * - ``core_margin``
+     - 5.0 um
+     - Room for the signal pins between die and core edge
+   * - ``north_gap``, ``west_gap``, ``east_gap``
+     - 17.5, 20.0, 20.0 um
+     - Every face of the SRAMs has pins, so no outer macro sits flush. Each gap holds at least six rows, which get taps, tie cells and the routes to the outer face
+   * - ``south_channel``
+     - 41.1 um
+     - Carries the clock spine, the south pins and the write side of coverage buffer 1. At 55 um it used 35 to 50% of its tracks while the channels over column 2 were about 22 tracks short on each global-route edge, so two global-route tiles of its height went to them
+   * - ``channel_12_share``
+     - 0.5
+     - Both horizontal channels hold a comparable share of the logic and the port pins of three or four macros
+   * - ``min_sram_channel``
+     - 60 um
+     - Narrower channels between SRAMs overflowed
+   * - ``sram_top_pitch``, ``sram_top_offset``
+     - 6.9, 0.8 um
+     - A macro top edge 0.8 um above a multiple of the global-route tile routed, and 2.5 or 3.6 um above it overflowed
+   * - ``macro_halo``
+     - 4.0 um
+     - Keeps the pins on every face of a macro reachable
+   * - ``pin_hor_layer``, ``pin_ver_layer``, ``pin_mouth_extension``
+     - met3, met2, 25 um
+     - Side pins on met3 and south pins on met2. Stream pins may spread this far past the mouth of their channel
+   * - ``met4_width``, ``met4_spacing``, ``met4_pitch_target``
+     - 1.6, 1.7, 54.0 um
+     - Met4 straps in pairs wherever no macro is, on the pitch nearest the target that puts a pair in each side gap
+   * - ``met5_width``, ``met5_pitch``, ``met5_offset``
+     - 1.6, 27.2, 13.6 um
+     - The pitch is 8 met5 tracks and 10 rows, so every channel gets both nets. The straps cross the macros and are the block's supply pins
+   * - ``sram_power``, ``ir_drop_limit``
+     - 0.006 W, 2.0%
+     - The specification's figure for each SRAM and its limit on each rail
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``place_density``
+     - 0.55
+     -
+   * - ``horizontal_channel_density``
+     - 40%
+     - At the full density, global routing overflowed on 29,900 gcell edges against 18,600 with the caps, so the vertical channels fill more
+   * - ``west_channel_density``
+     - 55%
+     - Over column 1 the horizontal channels used two thirds of their tracks or less, while the first vertical channel was full and one span engine spilled across column 2
+   * - ``south_channel_density``
+     - 20%
+     - At 40% the south channel took the drain's output stage and much of the sorter, whose wires then climbed the east gap and the vertical channels
+   * - ``side_gap_density``
+     - 15%
+     - The side gaps and the north gap are routing space. Detailed routing failed in the side gaps once cells filled them, and the open north gap held 11% of the overflowing gcell edges
+   * - ``place_setup_margin``
+     - 0.0 ns
+     - See Stage margins
+   * - ``tie_separation``
+     - 2.0 um
+     -
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``clock_spine_cell``, ``clock_spine_inverter``, ``clock_tap_cell``
+     - clkbuf_16, clkinv_16, clkbuf_16
+     - Root buffer, inverting trunk and branch stages, and the taps of the block's own spine
+   * - ``clock_sink_slew``
+     - 0.2 ns
+     - A bound of 0.15 ns added leaf buffers in the crowded channels, and detailed routing then diverged
+   * - ``clock_tree_skew``
+     - 0.15 ns
+     - For each tree below a tap. The taps are balanced by the spine and by ``flow/clock_balance.tcl``
+   * - ``clock_cluster_size``, ``clock_cluster_diameter``
+     - 40 sinks, 150 um
+     - Took one or two levels out of the builder's tree over the whole core (4.00 to 3.51 ns at this stage)
+   * - ``clock_estimate_factor``
+     - 2.0
+     - The extracted clock nets of the first routed trees carried twice the load that the placement estimate gave them, so the layer capacitance is doubled while the tree is built
+   * - ``clock_delay_cells``, ``clock_balance_tolerance``, ``clock_balance_rounds``
+     - clkbuf_2 (0.18 ns), clkdlybuf4s15_1 (0.36 ns), 0.12 ns, 6
+     - The trees below the taps differ by up to four levels. Each round puts at most one delay cell of at most three quarters of the gap in front of an early tree, because a delay cell also slows the edge into the tap
+   * - ``clock_insertion_limit``, ``clock_skew_limit``
+     - 3.5, 0.6 ns
+     - The specification's limits, which the clock reports check
+   * - ``cts_setup_margin``
+     - 0.0 ns
+     - See Stage margins
+   * - ``hold_margin``
+     - 0.15 ns
+     - Covers the fast corner's extracted wires, which took up to 0.06 ns of hold slack after global route. Hold is repaired with ``scan_en`` free, so shift paths are padded too
+
+Routing
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``layer_adjustment`` met1 to met4
+     - 0.45, 0.35, 0.1, 0.1
+     - Room for pin access on the lower layers, read by the router alone. Given before placement, the placer would swell its cells by them
+   * - ``channel_met1_adjustment``
+     - 0.2
+     - Short met1 wires took 20 to 30% of the met1 capacity beside the rails where cells filled 75 to 87%, and 7 to 16% where they filled 28 to 53%. So the horizontal channels and the north gap keep the kit's usual 0.2 and the macro rows keep 0.45
+   * - ``grt_setup_margin``
+     - 0.0 ns
+     - See Stage margins
+   * - ``grt_slew_margin``, ``grt_cap_margin``
+     - 20%, 20%
+     - Keeping 40% in hand took 13,900 buffers for 17,600 nets, so the rest is left to the ECO and limits stages
+   * - ``antenna_ratio_margin``, ``antenna_iterations``
+     - 30%, 5
+     -
+   * - ``droute_end_iteration``, ``antenna_rounds``
+     - 64, 3
+     -
+
+Global overflow is recorded and does not stop the flow.
+About 2,600 gcell edges stay over capacity at the specified starting utilization, and every layout so far has routed in detail without a violation.
+
+ECO and limits
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``eco_setup_margin``
+     - 0.05 ns
+     - Setup is closed here on extracted wires
+   * - ``eco_hold_margin``
+     - 0.1 ns
+     - The clock-tree stage's hold margin less the part that extraction at the fast corner already shows
+   * - ``eco_slew_margin``, ``eco_cap_margin``
+     - 10%, 10%
+     -
+   * - ``limits_slew_margin``, ``limits_cap_margin``, ``limits_rounds``
+     - 3%, 3%, 3
+     - The repair reads OpenROAD's extraction, which sign-off reads, so little is kept in hand. The router's own extraction read up to 18% less wire capacitance on the nets that sign-off then found over their limits
+
+Technology set-up
+-----------------
+
+The set-up is generated from the installed kit at build time by ``flow/setup/setup.mk``.
+It never edits the kit, and it only removes or tightens: it leaves cells out, narrows the lists that a step may pick from, and writes copies of the SRAM views with a bound added or a bound moved into the constraints.
+``flow/setup/tech.py`` writes ``build/tech/tech.tcl``, which names the views, the libraries of the three corners, the cell lists and the layer ranges, and ``dont_use.txt`` beside it.
+It stops when a named cell is missing from the kit, a named layer is no routing layer of the technology LEF, or a view is missing.
+``flow/setup/sram_views.py`` writes the SRAM copies, and ``flow/setup/layer_rc.py`` the layer values of the next section.
+
+Cells that no step may pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - ``lpflow_*``, ``probe_p_*``, ``probec_p_*``, ``macro_sparecell``
+     - Other supplies, isolation, level shifting, probes and spares, none of which the block has a use for
+   * - ``clkbuf_*``, ``clkinv_*``, ``clkinvlp_*``
+     - Clock cells stay on the clock tree
+   * - ``clkdlybuf4s*``, ``dlygate4sd*``, ``dlymetal6s*``
+     - Delay cells, for hold repair and clock balancing only
+   * - ``dl[rx][bt][np]_*``
+     - Latches
+   * - ``dlclkp_*``
+     - The clock gate without a test enable. The block's gates are ``sdlclkp``
+   * - ``edfxbp_*``, ``edfxtp_*``
+     - Enable flops, whose scan twins are slow
+   * - ``dfbb[np]_*``, ``df[rsx]bp_*``
+     - Flops with both outputs or both set and reset
+   * - ``ebufn_*``, ``einv[np]_*``
+     - Three-state drivers
+   * - ``*_0``
+     - Drive strength 0
+
+Synthesis also leaves out the scan flops (``sdf*``, ``sedf*``), because every plain flop is swapped for its scan twin after the floorplan (``dfxtp``, ``dfrtp``, ``dfstp`` and ``dfrtn`` to ``sdfxtp``, ``sdfrtp``, ``sdfstp`` and ``sdfrtn``).
+
+Cells by job
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Cells
+     - Note
+   * - Clock tree
+     - clkbuf_4, clkbuf_8, clkbuf_16, clkinv_4, clkinv_8, clkinv_16, root clkbuf_16
+     - Allowed only while the tree is built. The inverters join the buffers because an inverter stage is about half a buffer stage, and a tree of buffers alone reached 4.3 ns of insertion against 3.0 ns with both
+   * - Hold repair
+     - dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1, buf_1, buf_2
+     - The delay cells are allowed only during hold repair
+   * - Taps
+     - tapvpwrvgnd_1
+     - Tap distance 14 um, so each row gets a tap every 28 um
+   * - Ties
+     - conb_1 (HI and LO)
+     - Padded by one site on each side at every legalization
+   * - Fill
+     - fill_1, fill_2, fill_4, fill_8
+     - Placed by the final stage. The decap cells are listed so that the final netlist leaves them out, and no stage places them
+   * - Antenna repair
+     - diode_2
+     -
+   * - Scan outputs
+     - buf_4
+     - Drives each ``scan_out`` pin from its chain's last flop
+
+The set-up's copy of the cells' LEF leaves out the li1 port of ``SET_B`` on ``dfstp`` and ``sdfstp``.
+The kit's LEF omits that port's contact, and a via that the router drops onto the port overlaps the contact and forms a bar that breaks rule ct.1_b.
+The pin keeps its met1 port.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Layers
+   * - Signals
+     - met1 to met4
+   * - Clock nets
+     - met3 to met4, except the nets below the taps, which route on the signal layers
+   * - Power grid
+     - met4 and met5, with met1 rails
+   * - Site
+     - unithd
+
+Met5 carries no signal because the chip shares it.
+
+SRAM views
+~~~~~~~~~~
+
+The kit gives each SRAM one LEF and one Liberty view, at the typical corner (``TT_1p8V_25C``).
+The flow, synthesis and sign-off read run-time copies in ``build/tech``:
+
+- The LEF copy gives every input pin a gate area (``ANTENNAGATEAREA 0.06``), so that antenna repair protects the nets into the SRAMs. The script stops unless every input pin gets one.
+- The Liberty copy drops the ``max_transition`` of the address and mask buses (``addr*``, ``wmask*``), 0.04 ns at the end of their tables, which no driving cell meets. The constraints hold every net, these included, to 0.5 ns, the limit that the macros give their other inputs. The script stops when it finds no such limit to drop.
+
+Every corner reads the typical view, and the constraints derate the SRAMs by 10% each way.
+Figures that rest on it are estimates.
+
+Layer RC
+--------
+
+``flow/setup/layer_rc.py`` computes one value a micron for each metal layer from the kit's OpenRCX rules, once for each rule file, and writes ``layer_rc_max.tcl``, ``layer_rc_nom.tcl`` and ``layer_rc_min.tcl``.
+
+- Capacitance is that of a wire over the layer below and under the layer above, with a neighbour on each side 1.5 tracks away: the rules' fringe term plus twice their coupling term at that spacing, times the layer's fitted factor.
+- Resistance is the rules' own value a micron for the layer, times its fitted factor.
+- Cut resistances come from the kit's nominal LEF (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm a cut) and are the same in all three files. ``scripts/extract_rc.tcl`` loads them into the technology before every OpenROAD extraction.
+- The clock wire value is the mix of layers that a routed tree of this block used (met1 20%, met2 26%, met3 30%, met4 24%), with capacitance raised 1.57 times and resistance 1.3 times. Its extracted clock nets (126 mm, max rules) carried that much more than the mix, because a clock wire runs between neighbours on both sides and the short leaf branches add vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance factor
+     - Resistance factor
+   * - met1
+     - 0.789
+     - 0.947
+   * - met2
+     - 0.935
+     - 0.940
+   * - met3
+     - 0.724
+     - 0.908
+   * - met4
+     - 0.821
+     - 0.938
+   * - met5
+     - 1.0
+     - 1.0
+
+The factors make estimates on global routes foretell OpenROAD's extraction with the max rules.
+``flow/setup/fit_layer_rc.py`` found them on a routed trial layout of this block (19,796 nets over 20 um, 2.7 m of wire on met1 to met4), and they are typed into ``layer_rc.py``.
+The script reads four global-route estimates of that layout, each with 1 pF and 1 kilohm a micron on one layer and nothing elsewhere, which give every net's global-route length on each layer.
+Capacitance is then a least-squares fit of each net's extracted capacitance over those lengths, and the factor is the fitted value over the model's.
+Resistance is scaled by the ratio of drawn length to global-route length on each layer.
+Global routes run longer than the drawn wires and count their pin stubs, so both factors lie under 1.
+Met5 carries no signal and keeps the rules' values.
+The factors were fitted against the max rules alone, and the nom and min files use the same ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - Rules
+     - Layer values
+     - Used by
+   * - ss_100C_1v60
+     - ss_100C_1v60
+     - max
+     - ``layer_rc_max.tcl``
+     - The flow's slow corner (setup and hold), sign-off, views
+   * - tt_025C_1v80
+     - tt_025C_1v80
+     - nom
+     - ``layer_rc_nom.tcl``
+     - Sign-off, views and reports. The flow does not time it
+   * - ff_n40C_1v95
+     - ff_n40C_1v95
+     - min
+     - ``layer_rc_min.tcl``
+     - The flow's fast corner (hold), sign-off, views
+
+Estimates on routes take the layer values alone (``read_layer_rc`` in ``flow/session.tcl``).
+The set-up's plain wire values price every wire as met2 and met3, and on global routes they read 1.07 ns of slack where extraction found -0.15 ns, against 0.12 ns by the layer values.
+While the clock tree is built, ``flow/cts.tcl`` doubles the layer capacitance (``clock_estimate_factor``).
+
+``make rc-correlation`` compares the 200 worst setup endpoints after global route (``grt_slack.tsv``) with the same endpoints on OpenROAD's extraction of the detailed routes with the max rules, both in the flow's mode of the constraints.
+The specification's target is that every one of them lies within 0.6 ns of its extracted slack, and the script fails on one outside or on one that extraction does not find.
+
+**Correlation.**
+FIGURES: layer RC correlation
+
+Stage margins
+-------------
+
+Placement, clock tree and global route each carry their own setup margin (``place_setup_margin``, ``cts_setup_margin``, ``grt_setup_margin``), which ``scripts/stage_margins.py`` measures on the final layout with ``make stage-margins``.
+
+- Each stage writes the setup slack of every endpoint at the slow corner in ``<stage>_slack.tsv``, on its own estimate: global routes for all three stages.
+- The reference is the final layout on OpenROAD's extraction with the max rules, the parasitics that sign-off reads, at ss in the functional mode (``final_extracted_slack.tsv``).
+- For the 200 worst setup endpoints of each stage, the loss is the stage's own slack less the slack on that extraction.
+- The margin must be at or above the 95th percentile of the loss. The script fails when it is not, or when fewer than 200 endpoints are common to both tables.
+
+The script splits each loss into a clock part and a data part, from the slack, the arrival at the path's first pin and the arrival at the endpoint.
+The clock part is the change of the required time, which moves with the capture clock, less the change of the first pin's arrival, which moves with the launch clock.
+The data part is the change of the arrival from the first pin to the endpoint, which moves with the cells and wires of the path.
+The two add up to the loss, and the report lists them for the 20 worst losses of each stage.
+
+Placement and the clock tree measured these losses on placement estimates until they moved to global routes of their own, because placement estimates read up to 2.2 ns more slack on the longest paths.
+Margins of the size first measured made global overflow double and detailed routing diverge, so all three margins are 0 for now and the ECO stage closes setup on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 95th-percentile loss (ns)
+     - Clock part (ns)
+     - Data part (ns)
+     - Margin (ns)
+   * - Placement
+     - FIGURES: stage margins
+     -
+     -
+     -
+   * - Clock tree
+     -
+     -
+     -
+     -
+   * - Global route
+     -
+     -
+     -
+     -
+
+A next block
+------------
+
+A next block reuses ``flow/``, ``flow/setup/``, ``tools/`` and the stage scripts in ``scripts/`` (``endpoint_slack.tcl``, ``clock_report.tcl``, ``extract_rc.tcl``, ``extracted_slack.tcl``, ``stage_margins.py``, ``rc_correlation.py``) as they are.
+It writes its own folder ``flow/<block>/``, its ``design.json``, its constraints in ``constraints/`` and its ``signoff/`` files, and sets ``DESIGN`` in the Makefile, which names the folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Sourced by
+     - Must
+   * - ``config.tcl``
+     - every stage, first
+     - Set ``design``, ``block_dir``, ``layout_dir``, ``tech_dir``, ``netlist``, ``sdc_files`` and ``scan_enabled`` (each may come from the environment that make gives), source ``$tech_dir/tech.tcl``, set the corners (``corners`` and the arrays ``corner_lib``, ``corner_name``, ``corner_layer_rc``, ``corner_rcx``) and ``tie_cell``, set every setting that the stages read (the tables above name the main ones, and the trace renderer's file holds them all), and end by sourcing ``flow/session.tcl``
+   * - ``macros.tcl``
+     - ``flow/floorplan.tcl``, after the core is made
+     - Place every macro of ``macros`` with ``place_macro`` and fix it, in the orientation that ``macro_slot`` gives for its wrapper, and set the channel variables that ``pins.tcl`` reads. The core edges (``core_x0`` to ``core_y1``), ``core_width``, ``core_height``, ``dbu`` and ``site_width`` are set
+   * - ``pins.tcl``
+     - ``flow/floorplan.tcl``, after the taps
+     - Place every signal pin, from the channel variables and ``core_margin``
+   * - ``place_regions.tcl``
+     - ``flow/place.tcl``, before global placement (optional)
+     - Append each partial blockage that it creates to ``channel_blockages``. They are removed after global placement
+   * - ``route_regions.tcl``
+     - every global route and every estimate on global routes (optional)
+     - Set region adjustments on top of ``layer_adjustment``
+   * - ``clock.tcl``
+     - ``flow/cts.tcl``, before the tree builder (optional)
+     - Build the block's own clock structure and set ``clock_tree_nets``, the nets that the builder finishes, and ``clock_balance_roots``, the cells whose trees ``flow/clock_balance.tcl`` balances. Without it the builder makes every tree
+
+``macro_slot`` holds, for the wrapper instance of each macro, its row, column and orientation.
+The place stage checks every macro against it (fixed, inside the core, on the manufacturing grid, apart from the others and oriented as set), and fails when a slot is empty or a macro has none.
+The trace renderer's ``macros.tcl`` sets ``channel_12_low``, ``channel_12_high``, ``channel_23_low``, ``channel_23_high``, ``vertical_1_low`` and ``vertical_1_high`` for its pins and puts soft blockages where the channels cross.
+
+Some parts of the library still hold this block's choices, and a block that differs must change them:
+
+- ``flow/scan_stitch.tcl`` cuts eight chains on ``clk`` and one on ``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``, and ``flow/scan_replace.tcl`` ties every scan enable to ``scan_en``.
+- ``flow/setup/setup.mk`` names the two SRAM macros, and ``flow/setup/sram_views.py`` stops on a macro whose Liberty has no address or mask limit to drop.
+- ``flow/pdn.tcl`` gives every ``sky130_sram_*`` macro its ring connection and fits the met4 pitch to the gaps beside the outermost macros, so it assumes macros.
+- ``scripts/floorplan_check.tcl`` checks the stream pins by name and four channel crossings, and ``scripts/port_neighbours.tcl`` times this block's stream ports.
+
+Main sizes
+----------
+
+The floorplan stage sizes the core from the synthesized netlist.
+The cell area counts each flop at the area of its scan twin, because the swap follows the floorplan.
+Taps take a fixed share of every row, their width over twice the tap distance.
+The area outside the macros is the cell area over the starting utilization less that share, and the core is that area plus the macros', at the set aspect, rounded to the site width and row height.
+The figures below are from the floorplan log of the sign-off run of commit ``446de25``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cell area
+     - from the netlist
+     - 381,588 um2
+   * - Scan swap
+     - twin area less flop area
+     - 51,823 um2
+   * - Tap share
+     - 0.46 um / (2 x 14 um)
+     - 1.6%
+   * - Area outside the macros
+     - 433,411 / (0.45 - 0.016)
+     - 999,630 um2
+   * - Macro area
+     - eight 683.10 x 416.54 um and one 479.78 x 397.50 um
+     - 2,467,020 um2
+   * - Core
+     - sqrt(3,466,650 x 1.6) wide
+     - 2355.20 x 1471.52 um, aspect 1.60
+   * - Core origin
+     - ``core_margin`` rounded to the nearest site and row. The die extends 5 um past the upper and right core edges
+     - 5.06, 5.44 um
+   * - Utilization at first placement
+     - cells and taps over the core outside the macros
+     - 45.0%
+
+The channels follow from the core and the macro sizes.
+The two vertical channels share the width that the three columns and the two 20 um side gaps leave, (2355.20 - 40 - 3 x 683.10) / 2 = 132.95 um, and come out at 133.40 and 132.94 um on the site grid.
+The two horizontal channels share the height that the three rows, the north gap and the south channel leave, (1471.52 - 17.5 - 41.1 - 3 x 416.54) / 2 = 81.65 um.
+Each row's top edge then moves onto the global-route grid, which gives 80.26 um for both, 41.12 um for the south channel and 20.26 um for the north gap.
+The met4 straps come out in pairs every 54.41 um from 5.44 um.
