@@ -32,7 +32,7 @@ Stages
    * - place
      - ``place``
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``scripts/endpoint_slack.tcl``, the block's ``place_regions.tcl``
-     - Global placement under the block's density caps, scan stitching, port buffers, tie cells, repair of limits and setup on global routes, legalization, and the checks of constraints, unconstrained endpoints, macros and supplies
+     - Global placement under the block's density caps, scan stitching, port buffers, tie cells, repair of limits on placement estimates and of setup on global routes, legalization, and the checks of constraints, unconstrained endpoints, macros and supplies
    * - cts
      - ``cts``
      - ``flow/cts.tcl``, ``flow/clock_balance.tcl``, ``scripts/clock_report.tcl``, the block's ``clock.tcl``
@@ -488,7 +488,7 @@ It writes its own folder ``flow/<block>/``, its ``design.json``, its constraints
      - ``flow/place.tcl``, before global placement (optional)
      - Append each partial blockage that it creates to ``channel_blockages``. They are removed after global placement
    * - ``route_regions.tcl``
-     - every global route and every estimate on global routes (optional)
+     - every global route of the place, clock-tree and global-route stages (optional)
      - Set region adjustments on top of ``layer_adjustment``
    * - ``clock.tcl``
      - ``flow/cts.tcl``, before the tree builder (optional)
