@@ -112,7 +112,7 @@ $(VIEW_CHECKS)/abstract.log: $(VIEWS)/MANIFEST flow/views/abstract_check.tcl
 
 $(VIEW_CHECKS)/source_%.tsv: $(VIEWS)/MANIFEST flow/views/port_slack.tcl
 	@mkdir -p $(@D)
-	$(call view_slack,$(VIEW_OPENROAD),$(view_corner),$(LAYOUT_SDC),VIEW_DEF=$(LAYOUT)/final.def SIGNOFF_MODE=$(view_mode))
+	$(call view_slack,$(VIEW_OPENROAD),$(view_corner),$(LAYOUT_SDC),VIEW_DEF=$(LAYOUT)/final.def SIGNOFF_MODE=$(view_mode) SIGNOFF_CORNER=$(view_corner))
 
 $(VIEW_CHECKS)/handoff_%.tsv: $(VIEWS)/MANIFEST flow/views/port_slack.tcl
 	@mkdir -p $(@D)

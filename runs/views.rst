@@ -71,7 +71,7 @@ The router's own abstract fails the same read-back with three faults (obstructio
 Parasitics
 ----------
 
-The final stage writes ``trace_renderer_<corner>.spef`` from the router's extraction, which read up to 18% less wire capacitance than OpenROAD's on the nets that sign-off judged.
+The final stage writes ``final_<corner>.spef`` from the router's extraction, which read up to 18% less wire capacitance than OpenROAD's on the nets that sign-off judged.
 The views step writes those names again from OpenROAD's extraction after every final stage, and adds the typical corner.
 Each of the three files equals the SPEF that sign-off extracted for the same layout, apart from the date line.
 

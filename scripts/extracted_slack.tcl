@@ -15,6 +15,7 @@ read_def $::env(DEF_FILE)
 
 if {$::env(TIMING_MODE) ne "flow"} {
   set ::env(SIGNOFF_MODE) $::env(TIMING_MODE)
+  set ::env(SIGNOFF_CORNER) ss_100C_1v60
 }
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {

@@ -10,6 +10,7 @@ read_view_corners [list $corner]
 # register nearest the mean clock arrival there, which is another register at each corner.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
 read_constraints
 set_propagated_clock [all_clocks]
 set draft $layout_dir/${design}_${mode}_$corner.draft.sdc
