@@ -71,8 +71,8 @@ The router's own abstract fails the same read-back with three faults (obstructio
 Parasitics
 ----------
 
-The final stage writes ``final_<corner>.spef`` from the router's extraction, which read up to 18% less wire capacitance than OpenROAD's on the nets that sign-off judged.
-The views step writes those names again from OpenROAD's extraction after every final stage, and adds the typical corner.
+The final stage keeps the router's own extraction as ``final_<corner>.spef`` for its reports, since it read up to 18% less wire capacitance than OpenROAD's on the nets that sign-off judged.
+The views step writes ``trace_renderer_<corner>.spef`` from OpenROAD's extraction at all three corners.
 Each of the three files equals the SPEF that sign-off extracted for the same layout, apart from the date line.
 
 Constraints
