@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAM RINGS
 # The met4 sides of each SRAM ring take via4 from the met5 straps that cross the macro.
-define_pdn_grid -name sram -macro -cells {sky130_sram_.*} -halo $macro_halo -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $macro_grid_cells -halo $macro_halo -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -1,6 +1,7 @@
 # SCAN FLOPS
 # Run after the floorplan. Every flop becomes its scan twin under the same name, with its scan
-# enable on scan_en. Scan data pins stay open until the chains are stitched after placement.
+# enable on the port scan_enable_port. Scan data pins stay open until the chains are stitched
+# after placement.
 if {![info exists ::scan_twins]} {
     uplevel #0 [list source [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]/tech.tcl]
 }
@@ -9,7 +10,7 @@ if {![info exists ::scan_twins]} {
 apply {{} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set scan_enable [[$block findBTerm scan_en] getNet]
+    set scan_enable [[$block findBTerm $::scan_enable_port] getNet]
 
     set swapped 0
     set kept {}

@@ -1,6 +1,6 @@
 # SCAN CHAINS
 # Run after the first global placement. Scan flops are ordered along a serpentine through the
-# core and cut into eight chains on clk and one on ring_clk, each from scan_in[i] to scan_out[i].
+# core and cut into the chains of scan_chains, each from scan_in[i] to scan_out[i].
 if {![info exists ::scan_twins]} {
     uplevel #0 [list source [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]/tech.tcl]
 }
@@ -97,7 +97,7 @@ proc ::scan::remove_unloaded {inst} {
 apply {{} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
+    set chains $::scan_chains
     set band_height [ord::microns_to_dbu 20]
 
     # SCAN FLOPS BY DOMAIN

@@ -2,7 +2,7 @@
 TECH        := $(BUILD)/tech
 KIT         := $(PDK_ROOT)/sky130A
 PLATFORM    := $(FLOW_HOME)/platforms/sky130hd
-SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LAYER_RC    := $(foreach rc,min nom max,$(TECH)/layer_rc_$(rc).tcl)
 TECH_FILES  := $(TECH)/tech.tcl $(LAYER_RC)

@@ -85,6 +85,11 @@ set pin_hor_layer met3
 set pin_ver_layer met2
 set pin_mouth_extension 25.0        ;# pins may spread this far past a channel mouth
 
+# SCAN
+# Chains by the clock that shifts them, each from scan_in[i] to scan_out[i].
+set scan_enable_port scan_en
+set scan_chains {clk {0 1 2 3 4 5 6 7} ring_clk {8}}
+
 # POWER GRID
 # Cell supplies are VPWR and VGND. The met5 straps cross the whole core, macros included,
 # and are the supply pins of the block. The met4 straps run in pairs wherever no macro is,
@@ -98,6 +103,7 @@ set met4_pitch_target 54.0
 set met5_width 1.6
 set met5_pitch 27.2                 ;# 8 met5 tracks, 10 rows: every channel gets both nets
 set met5_offset 13.6
+set macro_grid_cells {sky130_sram_.*}   ;# macros whose rings take the met5 straps
 set sram_power 0.006                ;# watts each, the budget's figure
 set ir_drop_limit 2.0               ;# percent of the supply on each rail
 
