@@ -180,7 +180,9 @@ Every discarded beat is counted in ``DROPPED_BEATS``, and only whole segments ar
 
 ``s_axis_tready`` is high only during intake and while the core is out of reset, and a frame's beats are accepted at up to one a cycle.
 From the 513th segment of a frame on, segments are accepted and dropped, and the overflow flag is set.
-``s_axis_tready`` is low from the end of a frame until the frame has been drawn.
+``s_axis_tready`` is low from the end of a frame until the last stripe of the frame has been drawn, and rises in the cycle in which that stripe starts to drain.
+The first beat of a stripe reaches the stripe stream six cycles after its drain starts, or later where it waits behind the stripe before.
+So ``s_axis_tready`` rises at least six cycles before the first beat of the frame's last stripe is on the stripe stream, and exactly six cycles before it when the previous beat of the stripe stream was accepted more than six cycles earlier.
 
 Frame cut by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,6 +368,11 @@ Resets
      - Drops the ring frame in flight. Core registers are unchanged
    * - both
      - Both of the above
+
+The core reset is released through a two-stage synchronizer.
+After ``rst_n`` rises, ``s_axis_tready`` is first high after the fourth rising edge of ``clk``, so a beat that waits at the port is taken at the fifth.
+The synchronizer takes two of these edges, frame control one and the ``s_axis_tready`` register one.
+A release that falls inside the synchronizer's setup and hold window can be seen one edge later.
 
 Ordering where requests meet
 ----------------------------

@@ -171,9 +171,23 @@ module tb_trace_renderer;
     else core_reset_negedges = 0;
   end
 
+  // Edges from a release are judged only where it falls clear of a clock edge, since the simulator
+  // orders a release and an edge at the same instant either way, and not in test mode, where the
+  // release reaches the flops without the synchronizer.
+  realtime release_time = 0.0;
+  bit      release_test_mode = 0;
+  bit      release_clear = 0;
+
+  always @(posedge rst_n) begin
+    release_time      = $realtime;
+    release_test_mode = test_mode;
+  end
+
   always @(posedge clk) begin
     if (rst_n === 1'b0) release_edges = 0;
     else if (release_edges < 1000) release_edges = release_edges + 1;
+    if (release_edges == 1)
+      release_clear = ($realtime - release_time > 0.1) && ($realtime - release_time < core_period - 0.1);
   end
 
   always @(negedge ring_clk) begin
@@ -200,13 +214,26 @@ module tb_trace_renderer;
   bit    first_take_pending = 0;
   int    first_take_edges = 0;      // clock edges from the core reset's release to the first beat taken
   int    first_ready_edges = -1;    // and to the first edge after which s_axis_tready is high
+  bit    intake_closed = 0;         // a frame has ended and s_axis_tready has not risen since
+  longint reopen_cycles[$];         // cycles in which s_axis_tready rose after a frame's end
+
+  localparam int READY_EDGE = 4;     // first edge after the core reset's release with s_axis_tready high
+  localparam int DRAIN_LEAD = 6;     // cycles from a stripe's drain start to its first beat
+
+  always @(negedge rst_n) begin
+    intake_closed = 0;
+    reopen_cycles.delete();
+  end
 
   always @(negedge clk) begin
     if (segment_take) begin
       if (first_take_pending) first_take_edges = release_edges;
       first_take_pending = 0;
       segment_beats_taken = segment_beats_taken + 1;
-      if (segment_beats[0].ends_frame) frames_ended = frames_ended + 1;
+      if (segment_beats[0].ends_frame) begin
+        frames_ended  = frames_ended + 1;
+        intake_closed = 1;
+      end
       void'(segment_beats.pop_front());
       s_axis_tvalid = 1'b0;
       s_axis_tlast  = 1'b0;
@@ -224,9 +251,16 @@ module tb_trace_renderer;
     if (core_armed) begin
       if ($isunknown(s_axis_tready)) fail("s_axis_tready is unknown");
       if (core_reset_negedges > 1 && s_axis_tready !== 1'b0) fail("s_axis_tready is high while the core is in reset");
-      // The synchronizer releases the core at the second edge after rst_n rises, so ready can rise at the third.
-      if (release_edges <= 2 && test_mode === 1'b0 && s_axis_tready !== 1'b0)
-        fail($sformatf("s_axis_tready is high %0d clock edges after the core reset released", release_edges));
+      if (rst_n === 1'b1 && release_edges == 0 && s_axis_tready !== 1'b0)
+        fail("s_axis_tready is high before the first clock edge after the core reset released");
+      if (rst_n === 1'b1 && release_clear && !release_test_mode && release_edges >= 1 && release_edges <= READY_EDGE &&
+          s_axis_tready !== (release_edges == READY_EDGE))
+        fail($sformatf("s_axis_tready is %b after clock edge %0d from the core reset's release, but must first be high after edge %0d",
+                       s_axis_tready, release_edges, READY_EDGE));
+      if (intake_closed && s_axis_tready === 1'b1) begin
+        reopen_cycles.push_back(cycle);
+        intake_closed = 0;
+      end
     end
     segment_take = s_axis_tvalid && (s_axis_tready === 1'b1);
     if (rst_n === 1'b0) begin
@@ -337,6 +371,29 @@ module tb_trace_renderer;
     end
   endfunction
 
+  // A frame's last stripe starts to drain in the cycle in which s_axis_tready rises for the next frame.
+  // Its first beat leads ready by exactly DRAIN_LEAD cycles when the stream was idle, and by more when
+  // the beat had to wait behind the stripe before.
+  longint last_take_cycle = -1000000;
+  int     lead_checks = 0;
+  int     exact_lead_checks = 0;
+
+  function automatic void check_intake_lead();
+    longint lead;
+    if (expected_frames.size() == 0 || beat_index != 0 || stripe_index != expected_frames[0].stripes - 1) return;
+    if (reopen_cycles.size() == 0) begin
+      fail($sformatf("frame %0d: its last stripe came out before s_axis_tready rose after the frame's end",
+                     expected_frames[0].number));
+      return;
+    end
+    lead = cycle - reopen_cycles.pop_front();
+    lead_checks = lead_checks + 1;
+    if (cycle - last_take_cycle > DRAIN_LEAD) exact_lead_checks = exact_lead_checks + 1;
+    if (lead < DRAIN_LEAD || (cycle - last_take_cycle > DRAIN_LEAD && lead != DRAIN_LEAD))
+      fail($sformatf("frame %0d: s_axis_tready rose %0d cycles before the first beat of the last stripe, %0d cycles after the beat before, not %0d",
+                     expected_frames[0].number, lead, cycle - last_take_cycle, DRAIN_LEAD));
+  endfunction
+
   always @(negedge clk) begin
     logic ready;
     ready = 1'b1;
@@ -360,7 +417,11 @@ module tb_trace_renderer;
           fail("the stripe stream dropped or changed a beat before it was accepted");
       end
       if (!ready && beat_index > 0) stripe_stalled = 1;
-      if (m_axis_tvalid === 1'b1 && ready) take_stripe_beat();
+      if (m_axis_tvalid === 1'b1 && !held_valid) check_intake_lead();
+      if (m_axis_tvalid === 1'b1 && ready) begin
+        take_stripe_beat();
+        last_take_cycle = cycle;
+      end
       held_valid = (m_axis_tvalid === 1'b1) && !ready;
       held_data  = m_axis_tdata;
       held_last  = m_axis_tlast;
@@ -2054,6 +2115,8 @@ module tb_trace_renderer;
     if (segment_beats.size() != 0) fail($sformatf("%0d segment beats were never taken", segment_beats.size()));
     if (expected_frames.size() != 0) fail($sformatf("%0d frames never came out", expected_frames.size()));
     $display("%s: %0d frames, %0d ring accesses, %0d cycles", test_name, frames_received, ring_accesses, cycle);
+    $display("%s: s_axis_tready timed against %0d last stripes, %0d of them from an idle stripe stream", test_name,
+             lead_checks, exact_lead_checks);
     finish_run();
   end
 
