@@ -384,6 +384,8 @@ Ordering where requests meet
      - Outcome
    * - Two spans on the same word
      - Both land, in any order, and the result is the same
+   * - Spans of several engines for one bank in the same cycle
+     - The accumulator takes one a cycle for each bank. The order among engines is free, and it changes when words are written, never what they hold
    * - A correction write while its die's segments stream in
      - Each segment uses the whole old or the whole new pair. Which segment gets which depends on timing
    * - A register read of a correction word while fetch reads it
