@@ -55,7 +55,7 @@ estimate_parasitics -placement
 source scripts/clock_report.tcl
 
 repair_design
-estimate_on_global_routes
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
@@ -66,7 +66,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-estimate_on_global_routes
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -43,16 +43,84 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# The next drive strength of a cell's own family that any step may use, or nothing.
+proc stronger_master {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family strength]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $strength
+          && $name ni $dont_use && ($best eq "" || $other < $best_strength)} {
+        set best $candidate
+        set best_strength $other
+      }
+    }
+  }
+  return $best
+}
+
+# Driver pin of the net on which a pin misses its limit.
+proc limit_driver {pin_name} {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  return $pin
+}
+
 # LIMITS
-# Only new and resized cells move, and only nets whose pins changed or moved are routed again.
+# The drivers of the nets that miss a limit take the next drive strength of their family. A
+# round adds no net, because buffers that the repair put on new nets had no extracted wires to
+# size them by: in a crowded layout they were spaced too far, their nets were routed round the
+# channels, and three rounds took 76 misses to 270 and the worst setup slack to -6.97 ns. Only
+# resized cells move, only their nets are routed again, and the round with the fewest misses
+# is kept.
 set block [ord::get_db_block]
 file delete $layout_dir/limits_violations.rpt
+set best_round 0
+set best_violations -1
 for {set round 1} {1} {incr round} {
   extract_by_openroad
   set violations [limit_violations]
   puts "LIMITS round $round: $violations pins over their slew or load limit"
+  if {$best_violations < 0 || $violations < $best_violations} {
+    set best_round $round
+    set best_violations $violations
+    write_db $layout_dir/limits_best.odb
+    write_def $layout_dir/limits_best.def
+    file delete $layout_dir/limits_best_violations.rpt
+    if {[file exists $layout_dir/limits_violations.rpt]} {
+      file copy $layout_dir/limits_violations.rpt $layout_dir/limits_best_violations.rpt
+    }
+  }
   if {!$violations || $round > $limits_rounds} {
     break
+  }
+
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set macro_nets {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set pin [limit_driver $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+      dict set macro_nets [get_full_name [get_nets -of_objects $pin]] 1
+    } else {
+      dict set drivers [$inst getName] $inst
+    }
   }
 
   set before {}
@@ -61,17 +129,35 @@ for {set round 1} {1} {incr round} {
       dict set before [$net getName] [net_pins $net]
     }
   }
-  set old_cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend old_cells $inst
+  set resized {}
+  dict for {name inst} $drivers {
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      lappend resized $inst
     }
+  }
+  puts "LIMITS round $round: [llength $resized] of [dict size $drivers] drivers take a stronger cell"
+
+  # An SRAM output cannot be resized, so its net gets a buffer, which then drives the loads.
+  set buffered 0
+  dict for {name flag} $macro_nets {
+    incr buffered
+    lappend resized [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+      -buffer_name limits_buffer -net_name limits_net]
+  }
+  puts "LIMITS round $round: $buffered SRAM output nets take a buffer"
+  if {![llength $resized]} {
+    break
   }
 
   global_route -start_incremental -allow_congestion
-  repair_design -slew_margin $limits_slew_margin -cap_margin $limits_cap_margin
-  foreach inst $old_cells {
-    $inst setPlacementStatus LOCKED
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+      lappend old_cells $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
   set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
@@ -80,20 +166,26 @@ for {set round 1} {1} {incr round} {
   }
   global_connect
 
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  set rerouted {}
+  foreach inst $resized {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
       }
-      incr touched
     }
   }
-  puts "LIMITS round $round: nets routed again $touched"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [dict get $before [$net getName]] ne [net_pins $net]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "LIMITS round $round: nets routed again [dict size $rerouted]"
   global_route -end_incremental
   detailed_route -output_drc $layout_dir/limits_violations.rpt -droute_end_iter $droute_end_iteration -verbose 1
 }
@@ -102,9 +194,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 save_stage limits
+set violations_report $layout_dir/limits_violations.rpt
+if {$best_round != $round} {
+  file copy -force $layout_dir/limits_best.odb $layout_dir/limits.odb
+  file copy -force $layout_dir/limits_best.def $layout_dir/limits.def
+  set violations_report $layout_dir/limits_best_violations.rpt
+}
+puts "LIMITS kept round $best_round with $best_violations pins over their slew or load limit"
 set violations 0
-if {[file exists $layout_dir/limits_violations.rpt]} {
-  set channel [open $layout_dir/limits_violations.rpt]
+if {[file exists $violations_report]} {
+  set channel [open $violations_report]
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
 }

@@ -38,7 +38,7 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation $tie_separation
 estimate_parasitics -placement
 repair_design
-estimate_on_global_routes
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 global_connect
 
@@ -48,7 +48,7 @@ improve_placement
 check_placement -verbose
 
 # STAGE CHECKS
-estimate_on_global_routes
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -80,13 +80,3 @@ proc set_route_adjustments {} {
     uplevel #0 [list source $block_dir/route_regions.tcl]
   }
 }
-
-# Placement estimates run straight through the SRAMs and the crowded channels, and read up to
-# 2.2 ns more slack on the longest setup paths than the global routes of the same placement,
-# which go round them. So placement and clock tree repair on global routes too.
-proc estimate_on_global_routes {} {
-  read_layer_rc
-  set_route_adjustments
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-}

@@ -11,13 +11,17 @@ CUTS = {"mcon": 9.3, "via": 4.5, "via2": 3.41, "via3": 3.41, "via4": 0.38}
 # Factors on capacitance and resistance against the model below, so that estimates from the
 # global routes foretell extraction with the max rules. fit_layer_rc.py found them on a
 # routed trial layout of this block (19,796 nets of over 20 um, 2.7 m of wire on met1 to
-# met4). Global routes run longer than the drawn wires and count their pin stubs, so both
-# factors lie under 1. Met5 carries no signals and keeps the rules' values.
+# met4) against the router's own extraction. Global routes run longer than the drawn wires
+# and count their pin stubs, so both factors lie under 1. OpenROAD's extraction, which
+# sign-off reads, prices a micron of routed wire 2, 5, 11 and 9% higher on met1 to met4 than
+# the router's (least squares over the 16,973 nets of over 20 um of a later routed layout),
+# so the capacitance factors carry that too. Met5 carries no signals and keeps the rules'
+# values.
 FIT = {
-    "met1": (0.789, 0.947),
-    "met2": (0.935, 0.940),
-    "met3": (0.724, 0.908),
-    "met4": (0.821, 0.938),
+    "met1": (0.789 * 1.022, 0.947),
+    "met2": (0.935 * 1.046, 0.940),
+    "met3": (0.724 * 1.110, 0.908),
+    "met4": (0.821 * 1.086, 0.938),
     "met5": (1.0, 1.0),
 }
 

@@ -114,16 +114,16 @@ set ir_drop_limit 2.0               ;# percent of the supply on each rail
 # channel was full and one span engine spilled across column 2, so they take 55%.
 set place_density 0.55
 set horizontal_channel_density 40
-# Channel 1-2 over columns 2 and 3 held 1,016 of the 2,575 overflowing gcell edges, all of them
-# horizontal, and over two thirds of their nets were the span engines' own, whose cells the
-# placer had put there. Capped at 20%, the engines stay in the vertical channels.
-set channel_12_density 20
 set west_channel_density 55         ;# channels 1-2 and 2-3 over column 1
 set south_channel_density 20
 set side_gap_density 15             ;# the side gaps and the north gap are routing space
-# Each stage's setup margin covers the 95th percentile of the slack that its 200 worst
-# endpoints lose by sign-off's extraction (stage-margins report).
-set place_setup_margin 0.5
+# Setup margins (stage-margins report, run record "Stage margins"): the 200 worst endpoints of
+# placement and clock tree lose up to 1.5 ns (95th percentile) by sign-off's extraction, almost
+# all of it in the data paths that placement estimates price too low. Repair on global routes
+# of their own with margins of 0.5 to 0.7 ns brought that to 0.65 and 0.55 ns but tripled the
+# global-route overflow, and slew repair on the routed block then failed, so these two stages
+# keep no margin and setup is closed from global route on.
+set place_setup_margin 0.0
 set tie_separation 2.0
 
 # CLOCK TREE
@@ -155,7 +155,7 @@ set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
-set cts_setup_margin 0.45
+set cts_setup_margin 0.0
 # Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
 # too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
 # slack after global route.
@@ -176,10 +176,13 @@ set layer_adjustment(met4) 0.1
 # placer holds to 55% or less, keep the kit's usual 0.2 of met1 for pins, and the macro rows
 # with the vertical channels keep 0.45.
 set channel_met1_adjustment 0.2
-set grt_setup_margin 0.4
+# In the run that repaired on global routes from placement on, the 200 worst endpoints of this
+# stage lost 0.39 ns by sign-off's extraction at the 95th percentile, so it keeps 0.45 ns.
+set grt_setup_margin 0.45
 # Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
-# Keeping 40% in hand here took 13,900 buffers for 17,600 nets, so these are left to the ECO
-# stage, which repairs on extracted wires.
+# Keeping 40% in hand here took 13,900 buffers for 17,600 nets, and 30% took global routing to
+# over 20,000 overflowing gcell edges, so these are left to the ECO stage, which repairs on
+# extracted wires.
 set grt_slew_margin 20              ;# percent kept for the wires that extraction adds
 set grt_cap_margin 20
 set antenna_ratio_margin 30

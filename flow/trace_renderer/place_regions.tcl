@@ -17,8 +17,9 @@ set columns [list [expr {[$core xMin] / double($dbu)}] $edge(u_seglist_0,xMax) $
   $edge(u_seglist_1,xMax) $edge(u_seglist_2,xMin) [expr {[$core xMax] / double($dbu)}]]
 set channels [list $edge(u_cov_0,yMax) $edge(u_seglist_1,yMin) $edge(u_cov_2,yMax) $edge(u_cov_0,yMin)]
 set channel_blockages {}
-foreach {y0 y1} $channels channel_density [list $channel_12_density $horizontal_channel_density] {
-  foreach {x0 x1} $columns density [list $west_channel_density $channel_density $channel_density] {
+foreach {y0 y1} $channels {
+  foreach {x0 x1} $columns density [list $west_channel_density $horizontal_channel_density \
+      $horizontal_channel_density] {
     lappend channel_blockages [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
   }
 }
