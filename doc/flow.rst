@@ -62,9 +62,10 @@ Stages
      - ``flow/views/*.tcl``, ``flow/views/manifest.py``, ``scripts/extract_rc.tcl``
      - SPEF, constraints and a timing model for each corner, the abstract, and ``build/views`` with its manifest, as the integration notes list them
 
-Placement and the clock tree repair setup on estimates from global routes of their own (``estimate_on_global_routes`` in ``flow/session.tcl``).
+Placement and the clock tree repair setup on placement estimates, and global route on its own routes with the layer values of the set-up and the block's route adjustments (``set_route_adjustments`` in ``flow/session.tcl``).
 Placement estimates run straight through the SRAMs and the crowded channels, and read up to 2.2 ns more slack on the longest setup paths than the global routes of the same placement, which go round them.
-Each of these estimates reads the layer values of the set-up and the block's route adjustments, as global route does.
+Repairing on global routes from placement on removed most of that difference but doubled or tripled global-route overflow, so only global route carries a margin (run record "Stage margins").
+The limits stage mends what is left over a slew or load limit on OpenROAD's extraction by resizing drivers, with one buffer on an SRAM output's net, and keeps the round with the fewest misses.
 
 The ECO stage calls the router's own repair of a routed block where ``tools/pnr_hooks.tcl`` defines one, or else extracts both corners itself and repairs with OpenROAD's commands.
 Setting ``ECO_SPEF_DIR`` makes it read sign-off's parasitics instead.
@@ -363,23 +364,25 @@ Layer RC
      - Capacitance factor
      - Resistance factor
    * - met1
-     - 0.789
+     - 0.806 (0.789 x 1.022)
      - 0.947
    * - met2
-     - 0.935
+     - 0.978 (0.935 x 1.046)
      - 0.940
    * - met3
-     - 0.724
+     - 0.804 (0.724 x 1.110)
      - 0.908
    * - met4
-     - 0.821
+     - 0.892 (0.821 x 1.086)
      - 0.938
    * - met5
      - 1.0
      - 1.0
 
 The factors make estimates on global routes foretell OpenROAD's extraction with the max rules.
-``flow/setup/fit_layer_rc.py`` found them on a routed trial layout of this block (19,796 nets over 20 um, 2.7 m of wire on met1 to met4), and they are typed into ``layer_rc.py``.
+``flow/setup/fit_layer_rc.py`` found the first factor of each pair on a routed trial layout of this block (19,796 nets over 20 um, 2.7 m of wire on met1 to met4) against the router's own extraction, and they are typed into ``layer_rc.py``.
+The second factor carries the difference to OpenROAD's extraction, which sign-off reads: a least-squares fit of each net's capacitance over its routed length on each layer, on both extractions of one later routed layout (16,973 nets over 20 um), priced a micron of met1 to met4 2, 5, 11 and 9% higher in OpenROAD's (``fit_layer_rc.py --reference``).
+The router writes parasitics only from its own extraction, not from an estimate, so the unit estimates of the first fit could not be written again for this one.
 The script reads four global-route estimates of that layout, each with 1 pF and 1 kilohm a micron on one layer and nothing elsewhere, which give every net's global-route length on each layer.
 Capacitance is then a least-squares fit of each net's extracted capacitance over those lengths, and the factor is the fitted value over the model's.
 Resistance is scaled by the ratio of drawn length to global-route length on each layer.
@@ -426,7 +429,7 @@ Stage margins
 
 Placement, clock tree and global route each carry their own setup margin (``place_setup_margin``, ``cts_setup_margin``, ``grt_setup_margin``), which ``scripts/stage_margins.py`` measures on the final layout with ``make stage-margins``.
 
-- Each stage writes the setup slack of every endpoint at the slow corner in ``<stage>_slack.tsv``, on its own estimate: global routes for all three stages.
+- Each stage writes the setup slack of every endpoint at the slow corner in ``<stage>_slack.tsv``, on its own estimate: placement estimates for placement and the clock tree, global routes for global route.
 - The reference is the final layout on OpenROAD's extraction with the max rules, the parasitics that sign-off reads, at ss in the functional mode (``final_extracted_slack.tsv``).
 - For the 200 worst setup endpoints of each stage, the loss is the stage's own slack less the slack on that extraction.
 - The margin must be at or above the 95th percentile of the loss. The script fails when it is not, or when fewer than 200 endpoints are common to both tables.
@@ -436,8 +439,9 @@ The clock part is the change of the required time, which moves with the capture 
 The data part is the change of the arrival from the first pin to the endpoint, which moves with the cells and wires of the path.
 The two add up to the loss, and the report lists them for the 20 worst losses of each stage.
 
-Placement and the clock tree measured these losses on placement estimates until they moved to global routes of their own, because placement estimates read up to 2.2 ns more slack on the longest paths.
-Margins of the size first measured made global overflow double and detailed routing diverge, so all three margins are 0 for now and the ECO stage closes setup on extracted wires.
+Placement estimates read up to 2.2 ns more slack on the longest paths than the global routes of the same placement.
+Repair on global routes from placement on, with margins in force, brought the placement and clock-tree losses to 0.65 and 0.55 ns but doubled or tripled global-route overflow, and the routed block's slew repair then failed (run record "Stage margins").
+So placement and the clock tree keep no margin, global route keeps 0.45 ns, and the ECO stage closes setup on extracted wires.
 
 .. list-table::
    :header-rows: 1

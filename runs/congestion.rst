@@ -103,10 +103,50 @@ The fixes, in the order they were judged at global route:
      - +1.16, +1.44, +0.48
      - outline probes only, not kept
 
+Third pass: the named cause and three attempts
+----------------------------------------------
+
+The write ports of the coverage macros face away from the accumulator (buffer 0's port 0 faces channel 1-2, buffer 1's the south channel), so every write bus wraps round its macro.
+We traced the nets of the 756 overflowing edges in channel 1-2 over column 2, the worst region, on the signed-off layout.
+Every one of them is horizontal, across all twelve gcell rows of the channel, and the nets that cross them most are span engine 0's and engine 2's own (1,140 of the edge crossings), then the setup unit's write bus to ``u_seglist_2`` (four nets of 95 edges each) and only then ``u_cov_0``'s write side (197).
+Any orientation of a coverage macro faces one of its two ports away from the accumulator, because port 0 and port 1 lie on opposite faces, and a register stage beside the write face would not take a wire off the channel.
+So we judged the engines' cells in channel 1-2 and the channel heights to be the causes to work on, and left the accumulator as it is.
+
+The attempts were judged at global route, on the netlist with review cases S1 and S3 fixed, in the flow that then repaired on global routes from placement on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Overflow
+     - Kept
+   * - reference (r1), no margins
+     - none
+     - 8,270
+     -
+   * - 1
+     - south channel 41.1 to 34.2 um, channel 1-2 given the tile (87.2 um), from the crossing counts
+     - 5,368
+     - no
+   * - 2
+     - channel 1-2 over columns 2 and 3 held to 20%, to keep the engines in the vertical channels
+     - 3,659
+     - no, its gain did not hold with margins in force (5,581 in r2)
+   * - 3
+     - core aspect 1.55 in place of 1.6, which gives the horizontal channels 14 um each and takes 21 um from each vertical channel
+     - 6,869
+     - no
+
+None of the three reached zero, and each moved the overflow to the vertical channels or channel 2-3 rather than removing it.
+The larger cause was the flow itself: repairing on global routes with margins from placement on upsized or buffered enough cells to double or triple the overflow (run record "Stage margins").
+With placement estimates in placement and the clock tree again, the release settings give 2,054 edges (787 of them still in channel 1-2 over column 2, 379 in the second vertical channel in row 3), against 2,575 before.
+Detailed routing ends with no violation from that start.
+
 Open
 ----
 
-About 2,600 gcell edges stay over capacity at the specified starting utilization of 45%.
+About 2,000 gcell edges stay over capacity at the specified starting utilization of 45%.
 A larger core removes part of it (1,082 edges at 42%) but misses the outline target, so the outline stays.
-The rest follows from the write side of the coverage macros wrapping round them, which the floorplan of the plan fixes.
+The rest lies mostly in channel 1-2 over column 2, where the span engines' own nets and the buses to the list macros cross.
 The detailed router has finished every layout so far with no violation, so detailed routing still starts with this overflow, which departs from the rule that it starts only with none. The item stands in the pending list.

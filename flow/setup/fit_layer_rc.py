@@ -1,5 +1,6 @@
 import argparse
 import re
+import sys
 from collections import defaultdict
 from pathlib import Path
 
@@ -83,7 +84,32 @@ def spef_nets(path):
     return nets
 
 
+def routed_ratio(def_file, lefs, spef, reference):
+    """Capacitance a micron of routed wire on each layer in two extractions of one layout."""
+    wires = def_wires(def_file, via_cuts(*lefs, def_file))
+    first, second = spef_nets(spef), spef_nets(reference)
+    names = [name for name in wires if name in first and name in second]
+    lengths = numpy.array([[wires[name][0][layer] for layer in LAYERS[:4]] + [sum(wires[name][1].values()), 1.0]
+                           for name in names])
+    used = lengths[:, :4].sum(axis=1) > 20
+    fits = [numpy.linalg.lstsq(lengths[used], numpy.array([table[name][0] for name in names])[used], rcond=None)[0]
+            for table in (first, second)]
+    print(f"{used.sum()} nets of over 20 um")
+    print("layer  pF_per_um  reference_pF_per_um  ratio")
+    for index, layer in enumerate(LAYERS[:4]):
+        print(f"{layer:6} {fits[0][index]:.4g}   {fits[1][index]:.4g}   {fits[0][index] / fits[1][index]:.3f}")
+
+
 def main():
+    if "--reference" in sys.argv:
+        parser = argparse.ArgumentParser()
+        parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
+        parser.add_argument("--lef", nargs="+", required=True, help="LEFs that define the vias")
+        parser.add_argument("--spef", required=True, help="the extraction that the factors should foretell")
+        parser.add_argument("--reference", required=True, help="the extraction that the factors were fitted on")
+        args = parser.parse_args()
+        routed_ratio(args.def_file, args.lef, args.spef, args.reference)
+        return
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--spef", required=True, help="its extraction with the kit's rules")
