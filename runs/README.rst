@@ -127,7 +127,7 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.47
      - Sign-off of the spine layout
-   * - limits stage on OpenROAD's extraction (current layout)
+   * - limits stage on OpenROAD's extraction (layout of 446de25)
      - final, sign-off
      - +0.25 (sign-off +0.69)
      - 0
@@ -145,6 +145,78 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.47
      - Sign-off of the spine layout
+   * - r1, S1 and S3 in the RTL, placement and clock tree repair on global routes
+     - detailed route, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 8,270
+     - 18,141 after three passes
+     - 3.47
+     - Stage margins
+   * - g1, south channel 34.2 um, channel 1-2 87.2 um
+     - global route
+     - +0.59 (estimate)
+     - 0
+     - +0.14 (estimate)
+     - 5,368
+     - not routed
+     - 3.47
+     - Congestion in the horizontal channels
+   * - g2, channel 1-2 over columns 2 and 3 at 20%
+     - global route
+     - +0.73 (estimate)
+     - 0
+     - +0.12 (estimate)
+     - 3,659
+     - not routed
+     - 3.47
+     - Congestion in the horizontal channels
+   * - a3, core aspect 1.55
+     - global route
+     - +0.87 (estimate)
+     - 0
+     - +0.13 (estimate)
+     - 6,869
+     - not routed
+     - 3.45
+     - Congestion in the horizontal channels
+   * - r2, S2 constraints, margins 0.5, 0.45 and 0.4 ns
+     - final
+     - -6.97
+     - -53.9
+     - +0.13
+     - 5,581
+     - 0
+     - 3.45
+     - Stage margins
+   * - r3, margins 0.7, 0.6 and 0.45 ns, layer RC on OpenROAD's extraction
+     - limits, stopped
+     - -0.12 (ECO)
+     - not extracted
+     - +0.13 (ECO)
+     - 6,496
+     - 0
+     - 3.45
+     - Stage margins
+   * - base, placement estimates again, no margins
+     - final
+     - +0.26
+     - 0
+     - +0.14
+     - 2,013
+     - 0
+     - 3.45
+     - Stage margins
+   * - base_g, global-route margin 0.45 ns, limits by resizing
+     - final
+     - +0.05 (OpenROAD extraction +0.30)
+     - 0
+     - +0.13
+     - 2,054
+     - 0
+     - 3.45
+     - Stage margins
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.
