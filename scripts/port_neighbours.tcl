@@ -65,7 +65,7 @@ foreach neighbour {host_fetch formatter} {
 
 # PORT GROUPS
 # The budgets are the specification's, with the minimum delays that its limits allow.
-set group_ports(segment_inputs)  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast}]
+set group_ports(segment_inputs)  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast}]
 set group_ports(segment_outputs) [get_ports s_axis_tready]
 set group_ports(stripe_inputs)   [get_ports m_axis_tready]
 set group_ports(stripe_outputs)  [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*]}]
@@ -149,7 +149,6 @@ say [format "NEIGHBOUR latency %.3f to %.3f ns (%s)" $neighbour_early $neighbour
   [expr {$corner eq "slow" ? "the block's insertion limit" : "scaled by the block's mean arrival, estimate"}]]
 
 set failures 0
-set unread [get_ports {s_axis_tkeep[*]}]   ;# unread by the RTL, so no path
 set table [open $::env(TABLE_FILE) w]
 puts $table "port\tgroup\tclock\tsetup_ns\thold_ns\treference_setup_ns\treference_hold_ns"
 foreach group $groups {
@@ -201,12 +200,6 @@ foreach group $groups {
   }
 }
 close $table
-foreach port $unread {
-  if {[llength [get_fanout -from $port -endpoints_only]]} {
-    say "PORTS [get_full_name $port] is read, but is not timed here"
-    incr failures
-  }
-}
 
 # INSERTION AT THE PORT REGISTERS
 # Early and late arrivals, derates included, at the registers next to the stream ports.
