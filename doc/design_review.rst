@@ -92,7 +92,7 @@ Second reading
    * - S2
      - Host fetch and the formatter hang 3.5 ns trees off the same root, so a port budget taken from the block's own mean clock arrival misjudges both setup and hold at the boundary. The first tree's mean arrival (4.29 ns) was later than theirs, and the spine's (2.78 ns) is earlier.
      - serious
-     - Fixed in the constraints. The stream inputs carry the neighbours' offset on their maximum delay and the stream outputs must hold for it (0.86, 0.49 and 0.33 ns at ss, tt and ff, derived in the integration notes, section Port timing). Against virtual clocks with the neighbours' latency, the signed-off layout met setup and hold at every stream port but two, ``m_axis_tdata[60]`` and ``m_axis_tdata[39]``, short of hold by 0.029 and 0.018 ns at ff (``m_axis_tdata[60]`` by 0.006 ns at tt). Sign-off with the new constraints shows the same miss, which the flow pads in the next layout, so the item stays in the pending list until a layout built with them passes. The integration notes give the delay that the chip must add at ``clk`` to balance the block with its neighbours.
+     - Fixed in the constraints. The stream inputs carry the neighbours' offset on their maximum delay and the stream outputs must hold for it (0.86, 0.49 and 0.33 ns at ss, tt and ff, derived in the integration notes, section Port timing), so the flow pads the outputs for hold. On the signed-off layout of ``446de25``, built before the change, two stripe outputs missed hold at ff by up to 0.029 ns against virtual clocks with the neighbours' latency. The release layout, built with the change, passes setup and hold at every stream port at ss, tt and ff against those clocks (worst stripe output hold 0.309 ns at ff), and sign-off's own run with the new constraints passes. The integration notes give the delay that the chip must add at ``clk`` to balance the block with its neighbours.
      - ``make port-timing``, every stream port at ss, tt and ff against the neighbours' clocks, in the run record "Port timing against the neighbours".
    * - S3
      - A core reset between the two beats of a segment leaves the host holding the second beat, which fetch then pairs with the next first beat, so segments shift and a tlast on a first beat never ends the frame.

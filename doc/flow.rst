@@ -422,7 +422,9 @@ While the clock tree is built, ``flow/cts.tcl`` doubles the layer capacitance (`
 The specification's target is that every one of them lies within 0.6 ns of its extracted slack, and the script fails on one outside or on one that extraction does not find.
 
 **Correlation.**
-FIGURES: layer RC correlation
+On the release layout, the global-route estimates of the 200 worst setup endpoints lie on average 0.15 ns below their slack on OpenROAD's extraction of the detailed routes of the same netlist, in the flow's own mode, with 90% of them between -0.30 and +0.65 ns.
+Seventeen lie more than 0.6 ns away, all pessimistic, the largest 0.96 ns at ``u_setup.s1_square_y[18]``, where a global route detours round the crowded channel 1-2 and the detailed route does not (``make rc-correlation``).
+Before the capacitance factors carried the difference to OpenROAD's extraction, a layout repaired on global routes read 0.06 ns optimistic on average, with six outliers, all on the scan enable's tree.
 
 Stage margins
 -------------
@@ -448,24 +450,30 @@ So placement and the clock tree keep no margin, global route keeps 0.45 ns, and 
 
    * - Stage
      - 95th-percentile loss (ns)
-     - Clock part (ns)
-     - Data part (ns)
+     - Clock part, 20 worst (ns)
+     - Data part, 20 worst (ns)
      - Margin (ns)
    * - Placement
-     - FIGURES: stage margins
-     -
-     -
-     -
+     - 1.54
+     - 0.22
+     - 1.34
+     - 0
    * - Clock tree
-     -
-     -
-     -
-     -
+     - 1.48
+     - 0.05
+     - 1.44
+     - 0
    * - Global route
-     -
-     -
-     -
-     -
+     - 0.93
+     - -0.06
+     - 1.00
+     - 0.45
+
+The figures are those of the release layout (commit ``a5a9fee``); the clock and data parts are the means over each stage's 20 worst losses.
+Only the global-route margin is derived from a measured loss: 0.39 ns at the 95th percentile in the run that repaired on global routes from placement on.
+Its loss in the release layout is larger (0.93 ns) because the 64-load tree of ``m_axis_tready`` gains slew buffers and hold padding after global route, and all the other stages' losses lie on the same tree and on long arithmetic paths.
+These are the figures that the next blocks start from, with the stage-margin item still open in this one.
+
 
 A next block
 ------------

@@ -15,7 +15,7 @@ Each corner is timed in a session of its own, with the block's clock propagated.
 Two virtual clocks, one for host fetch and one for the formatter, carry the neighbours' latency as source latency: 3.5 ns latest and 3.17 ns earliest at ss.
 At tt and ff the latency is an estimate, the ss figure scaled as the block's mean arrival scales (1.98 and 1.33 ns latest).
 Every ``s_axis_*`` and ``m_axis_*`` port gets the specification's budget against its neighbour's clock, with a minimum delay of 0, beside the constraints' own budgets.
-``s_axis_tkeep`` is unread and has no path.
+``s_axis_tkeep`` was unread in that layout and had no path. Fetch reads it since review case S3, and it has joined the segment inputs.
 
 Worst slack per port group, against the neighbours' clocks, on the signed-off layout:
 
@@ -146,3 +146,54 @@ Not checked
 - No layout has been built with the new constraints yet, so the padded outputs and the figures after the fix are not measured.
 - The tt and ff latencies of the neighbours are estimates, and their own skew is unknown. A neighbour clocked earlier than the block's mean, which the balancing delay at ``clk`` makes possible, is held only within the block's input hold slack (0.15 ns at ff).
 - Shift mode does not time the stream ports, and the ring ports were not part of this analysis.
+
+Release layout
+--------------
+
+The release layout (commit ``a5a9fee``, built from a fresh clone) was laid out with the new constraints, so the flow padded the stripe outputs for hold.
+Its ``make signoff`` run failed the port-timing step on the script itself: ``s_axis_tkeep`` was still listed as unread, and the script fails a port that is read but not timed.
+With the port in the segment inputs (commit ``bd62d05``), the same layout and SPEFs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup ss (ns)
+     - Hold ss (ns)
+     - Setup tt (ns)
+     - Hold tt (ns)
+     - Setup ff (ns)
+     - Hold ff (ns)
+   * - Segment inputs
+     - 2.917
+     - 1.404
+     - 5.379
+     - 0.702
+     - 6.274
+     - 0.435
+   * - ``s_axis_tready``
+     - 5.614
+     - 0.955
+     - 6.577
+     - 0.480
+     - 6.951
+     - 0.287
+   * - ``m_axis_tready``
+     - 0.663
+     - 2.424
+     - 3.284
+     - 1.314
+     - 4.282
+     - 0.842
+   * - Stripe outputs
+     - 2.539
+     - 1.122
+     - 4.270
+     - 0.533
+     - 5.008
+     - 0.309
+
+Every group passes at every corner (``PORT TIMING PASS`` three times).
+The block's mean arrival at the 149 stream port registers is 2.771 ns at ss (2.567 to 2.960), 1.573 ns at tt and 1.064 ns at ff, so the chip must add 0.729 ns at ss at ``clk`` to meet the neighbours' 3.5 ns trees (0.404 ns at tt and 0.270 ns at ff, estimates).
+The tightest figure is ``m_axis_tready`` at ss, 0.663 ns, whose 64-load tree also gives the largest stage losses (run record "Stage margins").
+

@@ -3,7 +3,7 @@ Stage margins
 
 The specification asks each of placement, clock tree and global route to carry a setup margin at or above the 95th percentile of the slack that it loses by sign-off's extraction.
 We first measured that loss on endpoints chosen by their final slack, which picks the ones that lost most.
-The loss is now counted on the 200 worst setup endpoints of each stage, as the stage itself sees them, as the stage's own slack less the slack on OpenROAD's extraction of the final layout (the parasitics that sign-off reads) at ss in the functional mode (``scripts/stage_margins.py``, rule stated in the flow notes, section Stage margins).
+The loss is now counted on the 200 worst setup endpoints of each stage, as the stage itself sees them, as the stage's own slack less the slack on OpenROAD's extraction of the final layout (the parasitics that sign-off reads) at ss in the functional mode (``scripts/stage_margins.py``, rule stated in Flow library, section Stage margins).
 Each endpoint report now carries the arrival at the path's first pin and at the endpoint, so that a loss splits into a clock part (capture less launch latency) and a data part (cells and wires).
 
 Both choices on the signed-off layout of commit ``446de25`` (flow's margins all 0):
