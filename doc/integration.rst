@@ -5,14 +5,14 @@ The trace renderer is handed over as a flat hard block on sky130hd, with its lay
 It takes segments from host fetch on its west edge and sends stripes to the formatter from its east edge, both on 64-bit AXI4-Stream at 75 MHz, and is configured over a byte-wide register ring at 10 MHz.
 What the ports carry is specified in the interface description, and these notes give what the chip needs to place, feed, clock, test and time the block.
 
-Figures come from the sign-off run of commit ``446de25`` and the project's own reports on that layout, unless a table names another source.
-That layout predates two RTL changes (fetch takes the beat position from ``s_axis_tkeep``, and the correction port is driven from flops without reset) and the flow's repair on global routes at placement and clock tree, so its figures will move with the next layout.
+Figures come from the release layout of commit ``a5a9fee``, built from a fresh clone, from its sign-off run and from the project's own reports on that layout.
 Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2365.26 by 1481.96 um, with its origin at the lower left corner.
+The block is a rectangle of 2359.74 by 1479.24 um, with its origin at the lower left corner.
+Its core is 2349.68 by 1468.8 um, with its lower left corner at (5.06, 5.44).
 Signal pins lie on the die edge, on met3 on the west and east edges and on met2 on the south edge.
 The stream pins stand at the mouths of the channels that hold fetch and the drain, so that their wires inside the block stay short.
 
@@ -30,7 +30,7 @@ The stream pins stand at the mouths of the channels that hold fetch and the drai
      - west
      - met3
      - 75
-     - y 936.0 to 1063.9
+     - y 936.0 to 1053.0
    * - Stripe stream
      - ``m_axis_*``
      - east
@@ -48,13 +48,13 @@ The stream pins stand at the mouths of the channels that hold fetch and the drai
      - south
      - met2
      - 1
-     - x 1182.89
+     - x 1180.13
    * - Core reset, scan and test
      - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - south
      - met2
      - 21
-     - x 2.1 to 2362.8
+     - x 2.1 to 2357.3
    * - Supplies
      - ``VPWR``, ``VGND``
      - across the block
@@ -62,20 +62,21 @@ The stream pins stand at the mouths of the channels that hold fetch and the drai
      - 54 straps each
      - see Power
 
-The pin counts are those of the abstract read back alone with the kit's technology LEF (run record "Hand-off views"), and the places are those of the final DEF.
+The pin counts are those of the release abstract, and the places are the pin centres in its final DEF.
 Host fetch abuts the west edge, so the segment stream's budget outside the block is a short route.
 The formatter sits across the die, and the stripe stream's budget outside the block must cover that route and its repeaters.
 
 Clocks
 ------
 
-``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 42 taps.
+``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 40 taps.
+Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 51 copies in all.
 Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
 ``ring_clk`` is asynchronous to ``clk`` and has its own small tree, which only the ring ports and the handshake's synchronizers use.
 
 ``make clock-signoff`` measures the core clock on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
-Its figures are the late arrivals of the rising edge, derates included, at all 8,127 sinks (8,109 register clock pins and the 18 SRAM clock pins).
-The 86 clock gates are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
+Its figures are the late arrivals of the rising edge, derates included, at all 8,145 sinks (8,127 register clock pins and the 18 SRAM clock pins).
+The 60 clock gates, copies included, are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
 
 .. list-table:: Core clock at every sink
    :header-rows: 1
@@ -86,22 +87,23 @@ The 86 clock gates are left out of the skew, because each gate's clock pin lies 
      - Latest (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.713
-     - 2.923
-     - 3.050
-     - 0.338
+     - 2.720
+     - 2.891
+     - 3.001
+     - 0.281
    * - tt_025C_1v80
-     - 1.540
-     - 1.650
-     - 1.747
-     - 0.208
+     - 1.521
+     - 1.633
+     - 1.703
+     - 0.182
    * - ff_n40C_1v95
-     - 1.022
-     - 1.108
-     - 1.186
-     - 0.164
+     - 1.016
+     - 1.102
+     - 1.155
+     - 0.139
 
-At the 148 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
+At the 149 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
+The release run of that target stopped on a fault of its script, which still took ``s_axis_tkeep`` for unread, so these figures come from the script of commit ``bd62d05`` on the same layout and SPEFs.
 The chip must add a delay at the block's ``clk`` pin so that these registers are clocked with the neighbours' port registers: the neighbours' latency less the mean.
 We take the neighbours' port registers at 3.5 ns at ss as their latest arrival, and at 3.17 ns (3.5 x 0.95 / 1.05) as their earliest.
 At tt and ff their latency is an estimate, the ss figure scaled as the block's own mean arrival scales.
@@ -118,35 +120,37 @@ A chain of the kit's clock buffers scales across corners as the block's own tree
      - Delay to add at ``clk`` (ns)
      - Neighbour early by at most (ns)
    * - ss_100C_1v60
-     - 2.511
-     - 2.782
-     - 3.038
-     - 3.50
-     - 0.72
-     - 0.70
+     - 2.567
+     - 2.771
+     - 2.960
+     - 3.500
+     - 0.729
+     - 0.853
    * - tt_025C_1v80
-     - 1.423
-     - 1.577
-     - 1.747
-     - 1.98, estimate
-     - 0.40, estimate
-     - 0.28
+     - 1.458
+     - 1.573
+     - 1.674
+     - 1.977, estimate
+     - 0.404, estimate
+     - 0.391
    * - ff_n40C_1v95
-     - 0.949
-     - 1.061
-     - 1.185
-     - 1.33, estimate
-     - 0.27, estimate
-     - 0.15
+     - 0.976
+     - 1.064
+     - 1.145
+     - 1.334, estimate
+     - 0.270, estimate
+     - 0.225
 
 Once the chip adds that delay, a neighbour's port registers can still be clocked ahead of the block's mean by the neighbour's own skew, which the specification does not give.
-The block holds its stream inputs against a neighbour that is early by up to its input hold slack against the mean, the last column.
+The block holds its stream inputs against a neighbour that is early by up to their input hold slack against the block's reference register, the last column.
+That column is the segment inputs' slack, which is less than that of ``m_axis_tready`` at every corner.
 The chip must keep the neighbours' port registers within those figures.
 
 Port budgets
 ------------
 
 The constraints (``constraints/trace_renderer.sdc``) count every port budget from the block's mean clock arrival at its registers, which sign-off takes as a reference register near that mean at each corner.
+Sign-off also compares the clock arrival at every port register with that mean, and the largest difference is 0.096 ns (the core reset synchronizer, in shift at ss).
 Every stream and ring port is registered at the boundary, and no path runs from one port to another.
 
 .. list-table::
@@ -161,7 +165,7 @@ Every stream and ring port is registered at the boundary, and no path runs from 
      - ``clk``
      - 5.3 plus the neighbour offset
      - 0
-     - In the layout of ``446de25``, ``s_axis_tkeep`` was unread and had no path
+     - Fetch reads ``s_axis_tkeep`` for each beat's position in its segment
    * - ``s_axis_tready`` (out)
      - ``clk``
      - 5.3
@@ -213,16 +217,23 @@ No credit is taken the other way, so inputs keep a minimum delay of 0 and output
 
    * - Corner
      - Block mean, sign-off (ns)
-     - Offset (ns)
+     - Offset from that mean (ns)
+     - Offset in the constraints (ns)
    * - ss_100C_1v60
-     - 2.784
+     - 2.753
+     - 0.88
      - 0.86
    * - tt_025C_1v80
-     - 1.571
+     - 1.555
+     - 0.50, estimate
      - 0.49, estimate
    * - ff_n40C_1v95
-     - 1.055
+     - 1.049
+     - 0.34, estimate
      - 0.33, estimate
+
+The constraints carry offsets that were set from the mean arrival of an earlier layout, and these fall 0.007 to 0.025 ns short of the release layout's own.
+The timing against the neighbours' clocks below takes their latency directly, and every stream port passes it at every corner with at least 0.287 ns (hold at ``s_axis_tready``, ff), so the shortfall is covered.
 
 Sign-off times each corner in its own session with that corner's offset.
 The flow times both of its corners in one session, so it takes the ss offset for input setup and the ff offset for output hold.
@@ -270,13 +281,13 @@ No chain crosses a clock domain, and none ends on a synchronizer's first stage.
    * - 0 to 7
      - ``clk``
      - ``scan_in[7:0]`` to ``scan_out[7:0]``
-     - 1,013 to 1,014
+     - 1,015 to 1,016
    * - 8
      - ``ring_clk``
      - ``scan_in[8]`` to ``scan_out[8]``
      - 158
 
-The chain lengths are those of the layout of commit ``446de25``, and the scan flush passes on all nine chains of its final netlist.
+The chain lengths are those of the release layout, and the scan flush passes on all nine chains of its final netlist.
 
 - ``scan_en`` high shifts every chain and opens every clock gate through its test enable. The SRAMs' chip selects are held off while it is high, so shift never writes a macro.
 - ``test_mode`` bypasses both reset synchronizers, so that scan controls reset. It must be high for the whole test and low in functional operation.
@@ -286,7 +297,7 @@ The chain lengths are those of the layout of commit ``446de25``, and the scan fl
 Power
 -----
 
-The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, horizontal and as long as the core is wide (x 5.06 to 2360.26 um).
+The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, horizontal and as long as the core is wide (x 5.06 to 2354.74 um).
 They cross the whole block, SRAMs included, so the chip's met5 grid joins them by continuing on the same pitch.
 The SRAMs take their supplies ``vccd1`` and ``vssd1`` from the same nets.
 
@@ -310,24 +321,40 @@ The SRAMs take their supplies ``vccd1`` and ``vssd1`` from the same nets.
      - 54
 
 The specification holds static IR drop to 2% on each rail with every SRAM taken at 6 mW.
-Sign-off feeds each net at its met5 straps and takes the power of the workload below.
+Sign-off feeds each net at its met5 straps and takes the power of the workload in the functional mode at tt_025C_1v80.
 The chip's drop from its bumps to those straps adds to the block's, so the chip's budget for its own drop must leave the block its 2%.
 
-.. list-table::
+.. list-table:: Power on the workload, estimate
    :header-rows: 1
 
-   * - Figure
-     - Value
-     - Rests on
-   * - Power on the workload, functional mode, tt_025C_1v80
-     - 126.0 mW, estimate
-     - The cells' 35.8 mW, the SRAMs' 36.2 mW from their typical-only Liberty views, and 6 mW added for each of the nine SRAMs
-   * - Static IR drop, ``VPWR``
-     - 0.049% (0.879 mV at ``u_cov_3``), estimate
-     - That power
-   * - Static IR drop, ``VGND``
-     - 0.050% (0.908 mV at ``u_cov_1``), estimate
-     - That power
+   * - Part
+     - Power (mW)
+   * - Clock network
+     - 11.28
+   * - Registers
+     - 14.91
+   * - Combinational cells
+     - 8.84
+   * - SRAMs
+     - 90.25
+   * - Total
+     - 125.28
+
+The SRAMs' share is what their typical-only Liberty views give (36.25 mW) and the 6 mW that sign-off adds for each of the nine.
+Sign-off splits the rest by kind: 57.43 mW internal, 13.70 mW switching and 0.15 mW leakage.
+
+.. list-table:: Static IR drop on that power, estimate
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst at
+   * - ``VPWR``
+     - 0.049% (0.879 mV)
+     - ``u_cov_3``
+   * - ``VGND``
+     - 0.050% (0.908 mV)
+     - ``u_cov_0``
 
 SRAM figures
 ------------
@@ -369,7 +396,7 @@ The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the modes ``fun
      - One for each corner, from that corner's SPEF and the functional constraints without driving cells, with propagated clocks. The checks at the inputs hold the clock insertion and the block's derates, and the clock-to-output arcs hold the insertion and take the chip's derate as any cell does
    * - Constraints
      - ``trace_renderer_<mode>_<corner>.sdc``
-     - The source constraints read in one mode at one corner on the final layout and written out whole, so that each file stands alone, sources nothing and holds its budgets as numbers against that corner's reference register
+     - The source constraints read in one mode at one corner on the final layout and written out whole, so that each file stands alone, sources nothing and holds its budgets as numbers against that corner's reference register, with that corner's neighbour offset
    * - Manifest
      - ``MANIFEST``
      -
@@ -383,9 +410,32 @@ The views have these known limits:
 - The timing models are of the functional mode alone. The scan ports have no arcs in them, and shift timing at the chip needs the netlist with the shift constraints.
 - The SRAM paths of every model rest on the typical-only SRAM views and are estimates.
 - The tt model and constraints are not read back against the flat block.
-- The views step reads the source constraints without naming the corner, so every constraints file takes the neighbour offset as the flow does (ss for the input maximum, ff for the output minimum) rather than its own corner's. No views have been built since the offsets came in, so this is read from the scripts and not seen in a file.
 
 Open items
 ----------
 
-FIGURES: open items
+Sign-off (the ``signoff`` command) passed all 29 of its checks that apply on the release layout.
+The block misses three of the project's own targets, which the command does not measure.
+They stand in the pending list with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release layout
+     - Recorded in
+   * - No global-route overflow at 45% starting utilization
+     - 2,054 gcell edges over capacity, and detailed routing ends with no violation
+     - Run record "Congestion in the horizontal channels"
+   * - The flow's layer RC puts each of the 200 worst setup endpoints after global route within 0.6 ns of its extracted slack
+     - 17 of 200 outside, the largest 0.96 ns away, mean difference +0.15 ns
+     - Flow library, section Layer RC
+   * - The setup margin of placement, clock tree and global route is at least the 95th percentile of the slack each loses by extraction
+     - 95th-percentile losses of 1.54, 1.48 and 0.93 ns against margins of 0, 0 and 0.45 ns, in that order
+     - Run record "Stage margins"
+
+None of them changes the block's timing at its ports.
+The views and every timing figure in these notes come from the detailed routes and their extraction, while these targets judge the flow's stages before detailed routing.
+They matter to the chip in two ways.
+An ECO on the block must be timed on extraction, because the flow's estimates differ from it by the figures above.
+The stage margins are not yet fit to be the defaults for the chip's next blocks.
