@@ -178,3 +178,36 @@ Open items
 - The SRAMs have a typical view only, so every model and port slack here is an estimate for the SRAM paths.
 - The tt corner's model and constraints were written but not read back against the flat block.
 - The final stage was not rerun for this note. Its script lost only hand-off lines (the old model branch, the abstract and a flow-mode SDC), and the layout's stage inputs were brought up to date by hand so that the signed-off database stood.
+
+Release layout
+--------------
+
+``make views`` and ``make views-check`` ran again on the release layout of commit ``a5a9fee``, in the fresh clone of its sign-off run, after the constraints began to name each corner's own neighbour offset.
+The manifest holds the views of ``final.odb`` with md5 ``6828d636``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Hand-off SDC against the source, func and shift
+     - 0.0 ps, PASS
+     - 0.0 ps, PASS
+   * - Model against the flat design, hold on every port
+     - 5.0 ps at worst (166 ports)
+     - 1.8 ps at worst
+   * - Model against the flat design, setup, ports other than the resets
+     - 5.8 ps at worst (``m_axis_tdata[29]``)
+     - 2.3 ps at worst (``m_axis_tdata[35]``)
+   * - Model against the flat design, ``rst_n`` and ``ring_rst_n``
+     - +1252 and +1648 ps, FAIL
+     - +493 and +615 ps, FAIL
+   * - Abstract with the technology LEF alone
+     - 190 signal pins, 2359.74 by 1479.24 um, obstructions li1 to met4, PASS
+     -
+
+The two reset ports fail as before, because their bound is a ``set_max_delay -ignore_clock_latency``, which a Liberty recovery arc cannot express; the chip must time that bound on the netlist and SPEF.
+The check stays failing and ``make views-check`` ends with an error, which is a known limit of the views and is listed in the integration notes.
+The tt views were built but not read back.
+The slacks of this comparison are read against the clock edge without the reference register of the port budgets (the model cannot carry it), so they are not sign-off's; ``m_axis_tdata[29]`` reads -0.074 ns there and +0.31 ns or more in sign-off.
