@@ -210,4 +210,4 @@ The manifest holds the views of ``final.odb`` with md5 ``6828d636``.
 The two reset ports fail as before, because their bound is a ``set_max_delay -ignore_clock_latency``, which a Liberty recovery arc cannot express; the chip must time that bound on the netlist and SPEF.
 The check stays failing and ``make views-check`` ends with an error, which is a known limit of the views and is listed in the integration notes.
 The tt views were built but not read back.
-The slacks of this comparison are read against the clock edge without the reference register of the port budgets (the model cannot carry it), so they are not sign-off's; ``m_axis_tdata[29]`` reads -0.074 ns there and +0.31 ns or more in sign-off.
+The slacks of this comparison are read against the clock edge without the reference register of the port budgets (the model cannot carry it), so they are not sign-off's; ``m_axis_tdata[29]`` reads -0.074 ns there and at least +0.30 ns in sign-off, whose worst setup slack is that.
