@@ -217,6 +217,15 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.45
      - Stage margins
+   * - release 1.0, commit a5a9fee from a fresh clone (the settings of base_g)
+     - final, sign-off
+     - +0.05 (sign-off +0.30)
+     - 0
+     - +0.13 (sign-off +0.12 at ff)
+     - 2,054
+     - 0
+     - 3.45
+     - Sign-off of release 1.0
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -140,3 +140,41 @@ Open
 Insertion and skew meet their limits on the flow's extraction.
 Hold and setup are repaired behind the new tree in the usual stages.
 The plan's estimate of 3.0 to 3.15 ns was close to what the spine reached.
+
+On sign-off's parasitics
+------------------------
+
+The figures above come from the flow's own extraction, which reads up to 11% less wire capacitance a micron than OpenROAD's, which sign-off reads.
+``make clock-signoff`` measures the core clock on OpenROAD's extraction of the final layout at each corner, over every sink: 8,127 register clock pins and the 18 SRAM clock pins.
+The 60 clock gates (9 gates and 51 copies in the release layout, whose spine has 40 taps) are reported apart, because each gate's clock pin lies inside the tree ahead of its own tree.
+
+.. list-table:: Release layout, commit ``a5a9fee``
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - SRAM clock pins, mean (ns)
+   * - ss_100C_1v60
+     - 2.720
+     - 2.891
+     - 3.001
+     - 0.281
+     - 2.879
+   * - tt_025C_1v80
+     - 1.521
+     - 1.633
+     - 1.703
+     - 0.182
+     - 1.625
+   * - ff_n40C_1v95
+     - 1.016
+     - 1.102
+     - 1.155
+     - 0.139
+     - 1.094
+
+Insertion (3.001 ns) and skew (0.281 ns) meet the specification's 3.5 and 0.6 ns at ss on the parasitics that sign-off reads.
+The flow's own figures for the same layout were 3.050 and 0.321 ns.
