@@ -510,12 +510,12 @@ It writes its own folder ``flow/<block>/``, its ``design.json``, its constraints
 The place stage checks every macro against it (fixed, inside the core, on the manufacturing grid, apart from the others and oriented as set), and fails when a slot is empty or a macro has none.
 The trace renderer's ``macros.tcl`` sets ``channel_12_low``, ``channel_12_high``, ``channel_23_low``, ``channel_23_high``, ``vertical_1_low`` and ``vertical_1_high`` for its pins and puts soft blockages where the channels cross.
 
-Some parts of the library still hold this block's choices, and a block that differs must change them:
+The scan chains (``scan_chains``, each clock with its chain numbers), the scan enable port (``scan_enable_port``) and the macros that take the met5 straps in their rings (``macro_grid_cells``) are settings of the block, and the set-up takes its SRAM views from the macro list in ``design.json``.
+Some parts still hold this block's choices, and a block that differs must change them:
 
-- ``flow/scan_stitch.tcl`` cuts eight chains on ``clk`` and one on ``ring_clk``, from ``scan_in[i]`` to ``scan_out[i]``, and ``flow/scan_replace.tcl`` ties every scan enable to ``scan_en``.
-- ``flow/setup/setup.mk`` names the two SRAM macros, and ``flow/setup/sram_views.py`` stops on a macro whose Liberty has no address or mask limit to drop.
-- ``flow/pdn.tcl`` gives every ``sky130_sram_*`` macro its ring connection and fits the met4 pitch to the gaps beside the outermost macros, so it assumes macros.
-- ``scripts/floorplan_check.tcl`` checks the stream pins by name and four channel crossings, and ``scripts/port_neighbours.tcl`` times this block's stream ports.
+- ``flow/setup/sram_views.py`` stops on a macro whose Liberty has no address or mask limit to drop.
+- ``flow/pdn.tcl`` fits the met4 pitch to the gaps beside the outermost macros, so it assumes macros.
+- ``scripts/floorplan_check.tcl`` checks the stream pins by name and four channel crossings, and ``scripts/port_neighbours.tcl`` times this block's stream ports. Both are the block's own checks.
 
 Main sizes
 ----------
