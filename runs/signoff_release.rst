@@ -124,4 +124,19 @@ The last three stand in the pending list (run records "Congestion in the horizon
 Release run
 -----------
 
-RELEASE_SECTION
+In the same clone, ``signoff run signoff/trace_renderer.toml --release --out build/signoff_release`` then ran every check again with the release bars, the record check against the committed figures included.
+It took 2,072 s (35 minutes), of which 31 were DRC and LVS.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1838 s
+   PASS  lvs          210 of 210 items passed, 2063 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trace_renderer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report marks the run as a release run with nothing left unrun.
+The SRAMs are black boxes in DRC and LVS, and DRC did not check density, as the run notes say.
+The project's own open targets (overflow, layer RC, stage margins) are not checks of the command, so they do not enter its verdict and stay open in the pending list.
