@@ -45,7 +45,7 @@ A second reading of the plan, without runs, gave the cases S1 to S4, whose table
      - With no central channel, one clock trunk up an inner channel reaches the far corner over 3.34 mm, about 3.58 ns with the late derate.
      - serious, by estimate
      - A spine along the south channel to both inner vertical channels, with a trunk in each, so the farthest sink is about 2.6 mm away. Built, with taps along the row channels and a copy of each clock gate at every tap that has its registers.
-     - The insertion and skew report on every tree, in the run record "Core clock tree": the builder's own tree 4.51 ns, the spine 3.09 ns on the flow's extraction.
+     - The insertion and skew report on every tree, in the run record "Core clock tree": the builder's own tree 4.51 ns, the spine 3.09 ns on the flow's extraction, and 3.00 ns with 0.28 ns of skew over every sink on sign-off's parasitics in the release layout.
    * - R7
      - Bank 0 on ``u_cov_0`` (north-east) and ``u_cov_2`` (south centre) puts its read faces 1.7 mm apart, and 221 to 307 signals must pass two 75 um channels.
      - moderate

@@ -524,7 +524,7 @@ The floorplan stage sizes the core from the synthesized netlist.
 The cell area counts each flop at the area of its scan twin, because the swap follows the floorplan.
 Taps take a fixed share of every row, their width over twice the tap distance.
 The area outside the macros is the cell area over the starting utilization less that share, and the core is that area plus the macros', at the set aspect, rounded to the site width and row height.
-The figures below are from the floorplan log of the sign-off run of commit ``446de25``.
+The figures below are from the floorplan log of the release layout (commit ``a5a9fee``).
 
 .. list-table::
    :header-rows: 1
@@ -534,31 +534,31 @@ The figures below are from the floorplan log of the sign-off run of commit ``446
      - Value
    * - Cell area
      - from the netlist
-     - 381,588 um2
+     - 374,668 um2
    * - Scan swap
      - twin area less flop area
-     - 51,823 um2
+     - 51,936 um2
    * - Tap share
      - 0.46 um / (2 x 14 um)
      - 1.6%
    * - Area outside the macros
-     - 433,411 / (0.45 - 0.016)
-     - 999,630 um2
+     - 426,604 / (0.45 - 0.016)
+     - 983,930 um2
    * - Macro area
      - eight 683.10 x 416.54 um and one 479.78 x 397.50 um
      - 2,467,020 um2
    * - Core
-     - sqrt(3,466,650 x 1.6) wide
-     - 2355.20 x 1471.52 um, aspect 1.60
+     - sqrt(3,450,950 x 1.6) wide
+     - 2349.68 x 1468.80 um, aspect 1.60
    * - Core origin
      - ``core_margin`` rounded to the nearest site and row. The die extends 5 um past the upper and right core edges
      - 5.06, 5.44 um
    * - Utilization at first placement
-     - cells and taps over the core outside the macros
-     - 45.0%
+     - cells and taps over the core outside the macros, after rounding the core to sites and rows
+     - 44.8%
 
 The channels follow from the core and the macro sizes.
-The two vertical channels share the width that the three columns and the two 20 um side gaps leave, (2355.20 - 40 - 3 x 683.10) / 2 = 132.95 um, and come out at 133.40 and 132.94 um on the site grid.
-The two horizontal channels share the height that the three rows, the north gap and the south channel leave, (1471.52 - 17.5 - 41.1 - 3 x 416.54) / 2 = 81.65 um.
-Each row's top edge then moves onto the global-route grid, which gives 80.26 um for both, 41.12 um for the south channel and 20.26 um for the north gap.
-The met4 straps come out in pairs every 54.41 um from 5.44 um.
+The two vertical channels share the width that the three columns and the two 20 um side gaps leave, (2349.68 - 40 - 3 x 683.10) / 2 = 130.19 um, and come out at 130.64 and 130.18 um on the site grid.
+The two horizontal channels share the height that the three rows, the north gap and the south channel leave, (1468.80 - 17.5 - 41.1 - 3 x 416.54) / 2 = 80.29 um.
+Each row's top edge then moves onto the global-route grid, which gives 80.26 um for both, 41.12 um for the south channel and 17.54 um for the north gap.
+The met4 straps come out in pairs every 54.28 um from 5.44 um.

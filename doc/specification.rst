@@ -457,13 +457,13 @@ The macros stand in three rows of three, and no channel between SRAMs is narrowe
 
 The clock pin is at the south centre.
 A root buffer there drives a spine along the south channel to an inverter at the foot of each inner vertical channel.
-Each of these drives a trunk up its channel to one inverter for each row channel, and these drive 42 taps along the row channels and the vertical channels.
+Each of these drives a trunk up its channel to one inverter for each row channel, and these drive taps along the row channels and the vertical channels (40 in the release layout).
 Every register and SRAM clock pin is served by the nearest tap in its own channel, and each clock gate is copied to every tap that has its registers, so that no gated branch crosses the core behind its gate.
 Spine, trunk and branch nets have double width and spacing.
 The trees below the taps come from the router's tree builder, and delay cells in front of the shallow ones balance them to the deepest.
-The plan estimated 3.0 to 3.15 ns of insertion at ss with derates, and the extracted tree reaches about 3.2 ns.
+The plan estimated 3.0 to 3.15 ns of insertion at ss with derates, and the extracted tree of the release layout reaches 3.0 ns on the parasitics that sign-off reads.
 
-The floorplan script derives the channels from the netlist's area: 80 um for the two horizontal channels between SRAM rows, 133 um for the two vertical channels, 41 um for the south channel and 20 um at the north edge.
+The floorplan script derives the channels from the netlist's area: 80 um for the two horizontal channels between SRAM rows, 131 um for the two vertical channels, 41 um for the south channel and 18 um at the north edge.
 Global placement holds the horizontal channels to 40% density (55% over the first column), the south channel to 20%, and the side gaps and the north gap to 15%.
 The ring pins sit on the south edge under the first vertical channel, because under ``u_link`` their routes crowded the west gap.
 
