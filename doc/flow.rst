@@ -418,6 +418,121 @@ Estimates on routes take the layer values alone (``read_layer_rc`` in ``flow/ses
 The set-up's plain wire values price every wire as met2 and met3, and on global routes they read 1.07 ns of slack where extraction found -0.15 ns, against 0.12 ns by the layer values.
 While the clock tree is built, ``flow/cts.tcl`` doubles the layer capacitance (``clock_estimate_factor``).
 
+Placement estimates
+~~~~~~~~~~~~~~~~~~~
+
+Placement and the clock tree time the block on estimates from where the cells stand: each net is a Steiner tree of its pins, priced as met3 across and met2 up and down (``set_signal_wire_rc`` in ``flow/session.tcl``).
+These estimates run straight through the SRAMs, whose obstructions cover met1 to met4, and through the crowded channels, where the routes go round.
+We measured the difference on the detailed routes of the release 1.0 layout, net by net and endpoint by endpoint, with ``make placement-estimate``.
+It estimates that layout's own placement and netlist (``scripts/estimated_slack.tcl``) and sets the result against OpenROAD's extraction of its routes with the max rules, so that only the wire model differs.
+
+- ``scripts/net_detour.tcl`` and ``scripts/net_detour.py`` give, for each region of the floorplan, the routed length over the pins' half perimeter (nets of two or three pins, whose shortest tree that is) and the summed capacitance and resistance of extraction over the estimate's (every net of 20 um and more).
+- Regions are the three macro rows and the two horizontal channels, by the two macro columns and the two vertical channels.
+- A net goes round a macro when a straight route between two of its pins would run through one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets (release 1.0, 20 um and more)
+     - Nets of two or three pins
+     - Routed length / half perimeter
+     - Capacitance, extraction / estimate
+     - Resistance, extraction / estimate
+   * - All
+     - 7,327
+     - 1.074
+     - 1.543
+     - 1.336
+   * - Clear of the macros
+     - 6,677
+     - 1.055
+     - 1.532
+     - 1.326
+   * - Round a macro
+     - 650
+     - 1.189
+     - 1.659
+     - 1.534
+   * - Regions, lowest to highest
+     -
+     - 1.017 to 1.210
+     - 1.344 to 1.779
+     - 0.889 to 2.608
+
+The detours alone are small: routes run 7% longer than the half perimeter, and 19% round a macro.
+Most of the difference is in the price of a micron.
+The layer values are fitted for global routes, which run longer than the drawn wires, so they lie under the rules' values (Layer RC), and the estimate has no vias, pin stubs or neighbours on met1.
+The estimate's signal wires therefore take the capacitance and resistance ratios over all nets, 1.54 and 1.34 (``estimate_cap_factor``, ``estimate_res_factor``).
+OpenROAD's estimate commands take one value a micron for the whole block, so the factor cannot follow the regions; the largest regional capacitance ratio, 1.78 in the middle column's lower rows, is 15% above the one in force.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement estimate of the release 1.0 routes, 200 worst endpoints
+     - Mean loss (ns)
+     - 95th-percentile loss (ns)
+     - Largest difference (ns)
+     - Outside 0.6 ns
+   * - Without factors
+     - 0.48
+     - 0.89
+     - 1.35
+     - 37
+   * - With 1.54 and 1.34
+     - -0.03
+     - 0.13
+     - 0.37
+     - 0
+
+The loss here is the estimate's slack less the extracted slack of the same endpoint, with propagated clocks in both, so it is the part of a stage's loss that the wire model makes.
+The factors apply at both corners.
+
+Global-route estimates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Global route and the stages after it time the block on the global routes, with each layer's own values (``read_layer_rc`` in ``flow/session.tcl``) times ``route_estimate_cap_factor`` and ``route_estimate_res_factor``.
+We fitted the two factors on the comparison that the specification sets, on one layout: the release 1.0 global-route stage estimated again with scaled layer values (``scripts/routed_estimate.tcl``) against OpenROAD's extraction of its detailed routes, 200 worst endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacitance and resistance factors
+     - Mean difference (ns)
+     - Largest (ns)
+     - Outside 0.6 ns
+   * - 1.0, 1.0 (release 1.0)
+     - +0.152
+     - 0.963
+     - 17
+   * - 1.27, 0.85 (the net totals of extraction over estimate)
+     - +0.630
+     - 1.541
+     - 112
+   * - 1.1, 0.8
+     - +0.315
+     - 1.182
+     - 72
+   * - 1.0, 0.8
+     - +0.138
+     - 0.962
+     - 17
+   * - 0.9, 0.75
+     - -0.034
+     - 0.745
+     - 3
+   * - 0.9, 0.9
+     - -0.023
+     - 0.746
+     - 2
+   * - 0.85, 0.85
+     - -0.110
+     - 0.642
+     - 5
+
+A positive difference is an estimate more pessimistic than extraction.
+The net totals would raise capacitance and lower resistance, which made the estimate far more pessimistic, because the delay of the long nets that set the worst paths follows their resistance, which global routes price high.
+We keep 0.9 for both, which centres the estimate; the two endpoints left outside 0.6 ns are ``u_setup.s1_square_y[18]`` and ``[19]``, whose global routes detour round channel 1-2.
+
 ``make rc-correlation`` compares the 200 worst setup endpoints after global route (``grt_slack.tsv``) with the same endpoints on OpenROAD's extraction of the detailed routes with the max rules, both in the flow's mode of the constraints.
 The specification's target is that every one of them lies within 0.6 ns of its extracted slack, and the script fails on one outside or on one that extraction does not find.
 

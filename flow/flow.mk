@@ -11,7 +11,7 @@ LAYOUT_COMMON  = $(LAYOUT_CONFIG) flow/session.tcl $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 
-.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation stage-margins layout-force
+.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation placement-estimate stage-margins layout-force
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place.odb
@@ -125,6 +125,35 @@ $(LAYOUT)/final_extracted_slack.tsv: $(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef scrip
 
 rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/drt_extracted_slack.tsv
 	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/grt_slack.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv
+
+# PLACEMENT ESTIMATES AGAINST EXTRACTION
+# The placement estimate of the detailed routes' own netlist and placement, with and without the
+# flow's wire factors, against OpenROAD's extraction of those routes: net by net (routed length,
+# capacitance and resistance by region of the floorplan) and endpoint by endpoint.
+ESTIMATE_FACTORS = $(shell sed -n 's/^set estimate_\(cap\|res\)_factor \([0-9.]*\).*/\2/p' $(LAYOUT_CONFIG))
+ESTIMATE_REGIONS = --rows 463.1 543.36 959.9 1040.16 --columns 708 838.58 1521.7 1651.86
+
+$(LAYOUT)/drt_estimate_%.tsv: $(LAYOUT)/drt.odb scripts/estimated_slack.tcl $(LAYOUT_CONFIG)
+	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/drt.def LAYER_RC=$(TECH)/layer_rc_max.tcl SDC_FILES="$(LAYOUT_SDC)" \
+	    WIRE_FACTORS="$(if $(filter plain,$*),1 1,$(ESTIMATE_FACTORS))" SPEF_FILE=$(@:.tsv=.spef) SLACK_FILE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/estimated_slack.tcl > $(@:.tsv=.log) 2>&1 \
+	    || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(LAYOUT)/drt_nets.tsv: $(LAYOUT)/drt.odb scripts/net_detour.tcl
+	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/drt.def DETOUR_FILE=$@ \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/net_detour.tcl > $(LAYOUT)/drt_nets.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/drt_nets.log; exit 1; }
+
+placement-estimate: $(LAYOUT)/drt_nets.tsv $(LAYOUT)/drt_estimate_plain.tsv $(LAYOUT)/drt_estimate_flow.tsv \
+    $(LAYOUT)/drt_extracted_slack.tsv $(LAYOUT)/drt_ss_100C_1v60.spef
+	python3 scripts/net_detour.py --pins $(LAYOUT)/drt_nets.tsv --def $(LAYOUT)/drt.def $(ESTIMATE_REGIONS) \
+	    --estimate $(LAYOUT)/drt_estimate_plain.spef --extracted $(LAYOUT)/drt_ss_100C_1v60.spef
+	@echo "endpoints, placement estimate without factors:"
+	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/drt_estimate_plain.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv \
+	    | tail -2 || true
+	@echo "endpoints, placement estimate with the factors $(ESTIMATE_FACTORS):"
+	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/drt_estimate_flow.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv \
+	    | tail -2
 
 stage-margins: $(LAYOUT)/final_extracted_slack.tsv
 	python3 scripts/stage_margins.py --config $(LAYOUT_CONFIG) --extracted $< \

@@ -113,6 +113,11 @@ set ir_drop_limit 2.0               ;# percent of the supply on each rail
 # Over column 1 the channels used two thirds of their tracks or less, while the first vertical
 # channel was full and one span engine spilled across column 2, so they take 55%.
 set place_density 0.55
+# Placement estimates of the release 1.0 layout's routed nets held 1.54 times less capacitance
+# and 1.34 times less resistance than extraction of the same routes (nets of 20 um and more),
+# so the estimate's signal wires take these factors (Flow library, section Placement estimates).
+set estimate_cap_factor 1.54
+set estimate_res_factor 1.34
 set horizontal_channel_density 40
 set west_channel_density 55         ;# channels 1-2 and 2-3 over column 1
 set south_channel_density 20
@@ -176,8 +181,12 @@ set layer_adjustment(met4) 0.1
 # placer holds to 55% or less, keep the kit's usual 0.2 of met1 for pins, and the macro rows
 # with the vertical channels keep 0.45.
 set channel_met1_adjustment 0.2
-# In the run that repaired on global routes from placement on, the 200 worst endpoints of this
-# stage lost 0.39 ns by sign-off's extraction at the 95th percentile, so it keeps 0.45 ns.
+# On the release 1.0 layout, global-route estimates of the 200 worst endpoints read 0.15 ns less
+# slack than extraction of the detailed routes on average, and 17 of them more than 0.6 ns
+# less. Layer values at 0.9 of the set-up's brought that to 0.02 ns and 2 (Flow library,
+# section Global-route estimates).
+set route_estimate_cap_factor 0.9
+set route_estimate_res_factor 0.9
 set grt_setup_margin 0.45
 # Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
 # Keeping 40% in hand here took 13,900 buffers for 17,600 nets, and 30% took global routing to
