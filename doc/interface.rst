@@ -2,7 +2,8 @@ Trace renderer interface
 ========================
 
 The block has a segment stream in, a stripe stream out, a byte-wide register ring, and clock, reset and scan pins.
-Every output comes straight from a flip-flop, and every input goes into flip-flops or their load enables, so no path runs combinationally from one port to another.
+Every output comes from a flip-flop, the stripe stream's through one 2:1 multiplexer whose select is a flip-flop too.
+Every input goes into flip-flops or their load enables, so no path runs combinationally from one port to another.
 The arithmetic that turns segments into coverage is in the specification.
 
 Ports

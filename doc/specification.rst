@@ -232,7 +232,7 @@ Units
      - 2 words / cycle
    * - Drain
      - ``stripe_drain``
-     - Reads a finished buffer two words a beat, clears behind the read, drives the stripe stream through an output FIFO
+     - Reads a finished buffer two words a beat, clears behind the read, drives the stripe stream through a read FIFO and a two-entry output buffer
      - 1 beat / cycle
    * - Ring node
      - ``ring_node``
@@ -329,10 +329,43 @@ Drain
 Beat ``b`` (0 to 511) of a stripe carries row ``b >>> 5`` and word columns ``2 (b mod 32)`` (``tdata[31:0]``) and ``2 (b mod 32) + 1`` (``tdata[63:32]``).
 Both words lie at address ``b``, one in each bank.
 The drain writes zeros at that address one cycle after the read.
-It issues a read only when its output FIFO has room for every read in flight.
-The FIFO holds eight beats, more than the read loop (address register, macro, capture register, transport to the east edge and port register).
-``m_axis_tready`` goes only to the load enable of the output registers and the FIFO's read, so no path runs from it to an output.
-So a drop of ``m_axis_tready`` loses nothing, and a ready held high gives one beat every cycle.
+Read data goes into a read FIFO of eight beats, and from there into an output buffer of two entries that drives the stripe stream.
+A read is issued only when the FIFO has room for it and for every read in flight, so a beat that has been cleared always finds a place.
+The read loop (address register, macro, capture register) holds three beats, fewer than the FIFO, so a ready held high gives one beat every cycle.
+
+The output buffer keeps ``m_axis_tready`` off the wide registers.
+An entry holds ``tdata``, ``tlast`` and ``tuser`` and a valid flag.
+The buffer takes the FIFO's oldest beat into the entry at its write pointer in every cycle in which an entry is free, judged from the valid flags alone.
+The stream shows the entry at the read pointer through a 2:1 multiplexer, and ``m_axis_tvalid`` is the OR of the two flags.
+A beat taken on the stream clears its flag and moves the read pointer, and these three flops are the only ones that ``m_axis_tready`` reaches.
+With ready held high one entry is read while the other is loaded, so the beats stay back to back.
+When ready drops, the buffer fills and then the FIFO, and reads stop until there is room again, so nothing is lost.
+Up to ten cleared beats then wait in the drain.
+
+In release 1.0 ``m_axis_tready`` enabled a port register of 72 flops and the FIFO's read, and its tree across the east end of the block was the worst loss of placement and clock tree (run records "Stage margins" and "Sign-off of release 1.0").
+The buffer entries take the place of that port register, so the first beat of a stripe keeps its lead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Drain
+   * - 0
+     - ``drain_start``
+   * - 1
+     - Read of beat 0 issued against the FIFO's room
+   * - 2
+     - Read address at the macros
+   * - 3
+     - Zeros written at the address
+   * - 4
+     - Read data in the wrapper's capture register
+   * - 5
+     - Beat in the read FIFO
+   * - 6
+     - Beat in the output buffer and on the stream
+
+A beat that waits behind the stripe before reaches the stream later.
 
 Ring node and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,7 +467,8 @@ Timing budgets
      - insertion at most 3.5 ns, skew at most 0.6 ns
      -
 
-Every output comes straight from a flip-flop, and every input goes into flip-flops or their load enables, so no path runs from port to port.
+Every output comes from a flip-flop, and every input goes into flip-flops or their load enables, so no path runs from port to port.
+The stripe stream's outputs pass one 2:1 multiplexer behind their registers, whose select is a register too.
 Setup is timed at ss_100C_1v60 and hold at ff_n40C_1v95, both with 5% OCV.
 Placement, clock tree and global route each carry a setup margin, measured against extracted sign-off and set at the 95th percentile of each stage's loss.
 
