@@ -104,11 +104,10 @@ module stripe_drain (
   assign clr_en   = {2{clear_valid}};
   assign clr_addr = {clear_beat, clear_beat};
 
-  // OUTPUT FIFO
+  // READ FIFO
   logic [31:0] bank0_data;
   logic [31:0] bank1_data;
   logic [63:0] beat_data;
-  logic        advance;
   logic        fifo_pop;
   logic [2:0]  fifo_wr_ptr;
   logic [2:0]  fifo_rd_ptr;
@@ -119,9 +118,6 @@ module stripe_drain (
   assign bank0_data = drain_buffer ? cov_rdata[95:64] : cov_rdata[31:0];
   assign bank1_data = drain_buffer ? cov_rdata[127:96] : cov_rdata[63:32];
   assign beat_data  = capture_swap ? {bank0_data, bank1_data} : {bank1_data, bank0_data};
-
-  assign advance  = ~m_axis_tvalid | m_axis_tready;
-  assign fifo_pop = advance & (fifo_count != 4'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,28 +139,60 @@ module stripe_drain (
     end
   end
 
-  // PORT REGISTER
-  // The stream's ready decides at the clock edge whether the beat on the port has gone, so it
-  // drives only the load of this register and the FIFO pop, and nothing reaches an output.
+  // OUTPUT BUFFER
+  // Entries are loaded on the buffer's own valid flags and never on m_axis_tready, which reaches
+  // only the read pointer and the flags. The stream then sees one 2:1 mux behind the entries.
+  logic        buffer_wr_ptr;
+  logic        buffer_rd_ptr;
+  logic [1:0]  buffer_valid;
+  logic [63:0] buffer_data  [2];
+  logic        buffer_last  [2];
+  logic [5:0]  buffer_user  [2];
+  logic        stream_take;
+
+  assign fifo_pop    = (fifo_count != 4'd0) & ~(&buffer_valid);
+  assign stream_take = m_axis_tvalid & m_axis_tready;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= '0;
-      m_axis_tlast  <= 1'b0;
-      m_axis_tuser  <= '0;
-    end else if (advance) begin
-      m_axis_tvalid <= (fifo_count != 4'd0);
-      if (fifo_count != 4'd0) begin
-        m_axis_tdata <= fifo_data[fifo_rd_ptr];
-        m_axis_tlast <= fifo_last[fifo_rd_ptr];
-        m_axis_tuser <= fifo_user[fifo_rd_ptr];
+      buffer_wr_ptr  <= 1'b0;
+      buffer_rd_ptr  <= 1'b0;
+      buffer_valid   <= '0;
+      buffer_last[0] <= 1'b0;
+      buffer_last[1] <= 1'b0;
+    end else begin
+      if (fifo_pop) begin
+        buffer_wr_ptr               <= ~buffer_wr_ptr;
+        buffer_valid[buffer_wr_ptr] <= 1'b1;
+        buffer_last[buffer_wr_ptr]  <= fifo_last[fifo_rd_ptr];
+      end
+      if (stream_take) begin
+        buffer_rd_ptr               <= ~buffer_rd_ptr;
+        buffer_valid[buffer_rd_ptr] <= 1'b0;
       end
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (fifo_pop) begin
+      buffer_data[buffer_wr_ptr] <= fifo_data[fifo_rd_ptr];
+      buffer_user[buffer_wr_ptr] <= fifo_user[fifo_rd_ptr];
+    end
+  end
+
+  assign m_axis_tvalid = |buffer_valid;
+  assign m_axis_tdata  = buffer_data[buffer_rd_ptr];
+  assign m_axis_tlast  = buffer_last[buffer_rd_ptr];
+  assign m_axis_tuser  = buffer_user[buffer_rd_ptr];
 
   assign drain_busy = drain_active | (fifo_count != 4'd0) | m_axis_tvalid;
 
   // INTERFACE RULES
   start_when_ready: assert property (@(posedge clk) disable iff (!rst_n) drain_start |-> drain_ready);
+
+  // BUFFER RULES
+  fifo_write_room: assert property (@(posedge clk) disable iff (!rst_n) capture_valid |-> fifo_count < 4'(FIFO_DEPTH));
+  buffer_load_free: assert property (@(posedge clk) disable iff (!rst_n) fifo_pop |-> !buffer_valid[buffer_wr_ptr]);
+  buffer_take_held: assert property (@(posedge clk) disable iff (!rst_n) stream_take |-> buffer_valid[buffer_rd_ptr]);
 
 endmodule
