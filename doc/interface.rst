@@ -2,7 +2,7 @@ Trace renderer interface
 ========================
 
 The block has a segment stream in, a stripe stream out, a byte-wide register ring, and clock, reset and scan pins.
-Every output comes from a flip-flop, the stripe stream's through one 2:1 multiplexer whose select is a flip-flop too.
+Every output comes from a flip-flop, except that the stripe stream's data, ``tlast`` and ``tuser`` pass one 2:1 multiplexer whose select is a flip-flop, and ``m_axis_tvalid`` is the OR of two flip-flops.
 Every input goes into flip-flops or their load enables, so no path runs combinationally from one port to another.
 The arithmetic that turns segments into coverage is in the specification.
 
@@ -210,6 +210,7 @@ Pixel ``16c + i`` of a row is in bits ``2i + 1 : 2i`` of word ``c``, and holds c
 With ``m_axis_tready`` held high, the beats of a stripe are back to back, so a stripe takes 512 cycles from its first beat to its last.
 ``m_axis_tready`` may drop at any time without loss.
 ``m_axis_tvalid`` is low while the core is in reset.
+``m_axis_tdata`` and ``m_axis_tuser`` hold no defined value while ``m_axis_tvalid`` is low, and are unknown after a reset until the first beat.
 
 Register ring
 -------------
