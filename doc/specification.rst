@@ -468,7 +468,7 @@ Timing budgets
      -
 
 Every output comes from a flip-flop, and every input goes into flip-flops or their load enables, so no path runs from port to port.
-The stripe stream's outputs pass one 2:1 multiplexer behind their registers, whose select is a register too.
+The stripe stream's data, ``tlast`` and ``tuser`` pass one 2:1 multiplexer whose select is a register, and ``m_axis_tvalid`` is the OR of two registers.
 Setup is timed at ss_100C_1v60 and hold at ff_n40C_1v95, both with 5% OCV.
 Placement, clock tree and global route each carry a setup margin, measured against extracted sign-off and set at the 95th percentile of each stage's loss.
 

@@ -10,7 +10,7 @@ module stripe_drain (
     output logic         drain_ready,     // no stripe is being read
     output logic         drain_active,    // reads or clears of drain_buffer are under way
     output logic         drain_buffer,
-    output logic         drain_busy,      // drain_active, or beats still in the FIFO
+    output logic         drain_busy,      // drain_active, or beats in the read FIFO or output buffer
 
     // BANK PORTS OF THE DRAINED BUFFER
     output logic [1:0]   rd_en,
