@@ -279,6 +279,23 @@ Because it reads the entry before writing its link, the walk of bucket ``k`` is 
 Stripe ``k`` is drawn when the walk is done, every engine is idle with an empty FIFO, and the accumulator's pipelines are empty.
 Drain of stripe ``k`` then starts, and stripe ``k + 1`` starts as soon as its buffer has been drained.
 
+Dispatch registers the idle flag of every engine and that of the accumulator, and decides from the registers, one cycle behind the flags.
+Read directly, they formed the worst setup path of release 1.0, from an engine's span count through the idle logic into dispatch's state and drain registers (run record "Sign-off of release 1.0", section Worst paths).
+We register them in release 1.1 to give placement the setup margin that the run record "Stage margins" calls for.
+
+A cycle is quiet when the walk is done, no list read, waiting entry or link write is in flight, and every registered idle flag is set.
+Stripe ``k`` is drawn in the fourth quiet cycle in a row (a settle count of three).
+Where the engines and the accumulator finish last, that is the fifth cycle after the last one in which any of them was busy, one cycle later than with the flags read directly.
+The settle count keeps a stroke on its way to an engine from being missed:
+
+- The waiting entry keeps every cycle up to ``t``, in which an engine loads it, from being quiet.
+- The engine's idle flag is low from ``t + 1``, and its registered flag from ``t + 2``.
+- Cycle ``t + 1`` can therefore be quiet, but ``t + 2`` is not, and a run of one quiet cycle draws nothing.
+
+Everywhere else a stroke or span leaves one stage on the edge on which it enters the next, from the engine's slot to its FIFO and from the FIFO to the accumulator's last stage, and the flags show no other gap.
+The interface states no time for a stripe to be drawn.
+``s_axis_tready`` and the drain start of a frame's last stripe follow the same decision, and keep their relation.
+
 Span engine
 ~~~~~~~~~~~
 
