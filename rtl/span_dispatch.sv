@@ -57,8 +57,9 @@ module span_dispatch #(
     DRAWN
   } state_t;
 
-  // Engines and the accumulator may show a new stroke or span a cycle or two late,
-  // so a stripe counts as drawn only after this many quiet cycles.
+  // An engine loaded in cycle t shows as busy in engines_idle only from t + 2, while entry_valid
+  // covers the stroke up to t, so quiet can rise for one cycle with the stroke on its way.
+  // A stripe counts as drawn only after this many quiet cycles.
   localparam int SETTLE_CYCLES = 3;
 
   state_t     state;
@@ -76,6 +77,8 @@ module span_dispatch #(
   logic [8:0] read_addr;
   logic       carry_on;
   logic       link_wait;
+  logic [SPAN_ENGINES-1:0] engines_idle;                // a cycle old
+  logic       accumulator_idle;                         // a cycle old
   logic       quiet;
   logic [1:0] settle;
   logic       drawn;
@@ -254,8 +257,15 @@ module span_dispatch #(
   end
 
   // STRIPE DRAWN
+  // The idle flags are registered to keep the engines' state registers and idle logic out of
+  // the paths into the state, stripe and drain registers.
+  always_ff @(posedge clk) begin
+    engines_idle     <= eng_idle;
+    accumulator_idle <= accum_idle;
+  end
+
   assign quiet = walk_end & ~list_rd_en & ~read_wait & ~entry_valid & ~link_wait & ~list_link_wr_en
-               & ~head_wr_en & (&eng_idle) & accum_idle;
+               & ~head_wr_en & (&engines_idle) & accumulator_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
