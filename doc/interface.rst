@@ -181,7 +181,8 @@ Every discarded beat is counted in ``DROPPED_BEATS``, and only whole segments ar
 
 ``s_axis_tready`` is high only during intake and while the core is out of reset, and a frame's beats are accepted at up to one a cycle.
 From the 513th segment of a frame on, segments are accepted and dropped, and the overflow flag is set.
-``s_axis_tready`` is low from the end of a frame until the last stripe of the frame has been drawn, and rises in the cycle in which that stripe starts to drain.
+``s_axis_tready`` is low from the end of a frame until the last stripe of the frame has been drawn.
+It rises in the cycle in which that stripe starts to drain when the drain is free, and earlier while the stripe before is still being read.
 The first beat of a stripe reaches the stripe stream six cycles after its drain starts, or later where it waits behind the stripe before.
 So ``s_axis_tready`` rises at least six cycles before the first beat of the frame's last stripe is on the stripe stream, and exactly six cycles before it when the previous beat of the stripe stream was accepted more than six cycles earlier.
 
