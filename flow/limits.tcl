@@ -66,6 +66,10 @@ proc stronger_master {master} {
 
 # Driver pin of the net on which a pin misses its limit.
 proc limit_driver {pin_name} {
+  if {[llength [get_ports -quiet $pin_name]]} {
+    puts "LIMITS port $pin_name over its limit: its driver is outside the block"
+    return ""
+  }
   set pin [get_pins $pin_name]
   if {[get_property $pin direction] ne "output"} {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
