@@ -104,3 +104,29 @@ Second reading
      - moderate
      - Already stated in the interface: status 0x02 after a core reset can follow a correction write that landed, and the host reads the pair back. A separate status for an unknown outcome is not built.
      - ``core_reset`` (reset right after a write's acknowledge, then a read-back).
+
+Changes after release 1.0
+-------------------------
+
+Each RTL change of release 1.1 was read by a reviewer who had only the specification, the interface description and the change itself, and who worked cases through it cycle by cycle by hand.
+The cases without a fault are named in the last column with the test that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - C1
+     - Drain output buffer (the port register replaced by two entries, so that ``m_axis_tready`` reaches three flops). The specification said that the stripe stream's outputs pass a 2:1 multiplexer, but ``m_axis_tvalid`` is the OR of two valid flags. No fault in the RTL: the six-cycle lead, back-to-back beats, a stall and a restart with the buffer and FIFO full, ready toggling every cycle, a stripe behind the stripe before, reset in mid-traffic and the first cycle after it, the gated clock and scan all worked through as stated.
+     - minor
+     - Fixed in the specification and interface description. They also say now that ``m_axis_tdata`` and ``m_axis_tuser`` hold no defined value while ``m_axis_tvalid`` is low (release 1.0 drove zeros after reset, and held the last beat after a stripe).
+     - The whole bench (stripe stream against the model, six-cycle lead checks, back-pressure in ``stalls`` and ``random``), the buffer assertions in the module (never loaded full, never taken empty, FIFO never written full). The output path from the read pointer through its select tree to the port is timed by ``make port-timing`` on the release 1.1 layout.
+   * - C2
+     - Dispatch registers the engines' and the accumulator's idle flags. An engine loaded in cycle t reads idle through t + 1, so one quiet cycle can appear that was not there before. No fault: the next cycle is never quiet, and a stripe is drawn only in the fourth quiet cycle in a row. The last span into the accumulator, forwarding, a carried stroke, a frame of one stripe, back-pressure and a core reset in mid-render were worked through too.
+     - none
+     - No change. A stripe is drawn five cycles after the last busy cycle instead of four (specification, section Dispatch). The new flags have no reset; nothing reads them before the 512-cycle coverage sweep ends.
+     - The whole bench (every frame against the model), ``core_reset`` (resets in mid-render), and the bench's check that the coverage buffer changes only while the accumulator is idle.
