@@ -129,4 +129,4 @@ The cases without a fault are named in the last column with the test that covers
      - Dispatch registers the engines' and the accumulator's idle flags. An engine loaded in cycle t reads idle through t + 1, so one quiet cycle can appear that was not there before. No fault: the next cycle is never quiet, and a stripe is drawn only in the fourth quiet cycle in a row. The last span into the accumulator, forwarding, a carried stroke, a frame of one stripe, back-pressure and a core reset in mid-render were worked through too.
      - none
      - No change. A stripe is drawn five cycles after the last busy cycle instead of four (specification, section Dispatch). The new flags have no reset; nothing reads them before the 512-cycle coverage sweep ends.
-     - The whole bench (every frame against the model), ``core_reset`` (resets in mid-render), and the bench's check that the coverage buffer changes only while the accumulator is idle.
+     - The whole bench (every frame against the model), ``core_reset`` (resets in mid-render), and the accumulator's assertion that the coverage buffer changes only while its pipelines are idle.
