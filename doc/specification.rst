@@ -138,6 +138,45 @@ Setup takes the moved endpoints ``(x0, y0)``, ``(x1, y1)`` and the width ``W``, 
 
 A flat stroke is nearly horizontal. Its long edges then leave every row of its band open, and the caps alone bound each row.
 
+Pipeline
+~~~~~~~~
+
+Setup is a pipeline of 17 slots of two cycles each, and all slots move together.
+It can take a segment every two cycles.
+The entry is offered to the sorter 34 cycles after the clock edge at which setup took the segment.
+When the last slot has an entry ready and the sorter has not yet taken the previous one, every slot holds.
+
+A cycle holds at most one restoring step of each divider and one bit of the square root, so no path in setup chains two full-width subtractions.
+The first five root bits are the exception, because their remainders have at most six bits. Slot 1 takes three of them in its second cycle and slot 2 takes two in its first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Slots
+   * - Order, differences, squares, degenerate, flat and x-major tests
+     - 0
+   * - ``floor(1024 * adx / dy)``, one quotient bit a cycle from the second cycle of slot 0
+     - 0 to 10
+   * - Rounding and sign of ``m``
+     - 10 and 11
+   * - Radicand and ``L``
+     - 1 to 8
+   * - ``W * L``
+     - 8
+   * - ``hw``, one quotient bit a cycle
+     - 9 to 16
+   * - ``vw``, one quotient bit a cycle
+     - 9 to 14
+   * - Rows, caps and the outside test
+     - 15
+   * - ``c_top``
+     - 16
+
+Release 1.0 had 11 slots (22 cycles) with two steps a cycle.
+Those paths, up to 86 pins after placement, were among the largest losses of slack between placement and extraction, and synthesis aims at a late derate of 1.30 to cover them (run records "Stage margins" and "Sign-off of release 1.0").
+Release 1.1 takes one step a cycle so that placement can carry a setup margin of about 1.5 ns at ss.
+
 List entry
 ~~~~~~~~~~
 
