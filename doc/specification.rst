@@ -146,7 +146,7 @@ It can take a segment every two cycles.
 The entry is offered to the sorter 34 cycles after the clock edge at which setup took the segment.
 When the last slot has an entry ready and the sorter has not yet taken the previous one, every slot holds.
 
-A cycle holds at most one restoring step of each divider and one bit of the square root, so no path in setup chains two full-width subtractions.
+A cycle holds at most one restoring step of each divider and one bit of the square root, so no path in setup chains two divider steps or two root bits.
 The first five root bits are the exception, because their remainders have at most six bits. Slot 1 takes three of them in its second cycle and slot 2 takes two in its first.
 
 .. list-table::
@@ -168,6 +168,8 @@ The first five root bits are the exception, because their remainders have at mos
      - 9 to 16
    * - ``vw``, one quotient bit a cycle
      - 9 to 14
+   * - Far endpoint from the near one, ``adx``, ``dy`` and the sign of ``dx``
+     - 14
    * - Rows, caps and the outside test
      - 15
    * - ``c_top``
