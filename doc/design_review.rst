@@ -130,3 +130,8 @@ The cases without a fault are named in the last column with the test that covers
      - none
      - No change. A stripe is drawn five cycles after the last busy cycle instead of four (specification, section Dispatch). The new flags have no reset; nothing reads them before the 512-cycle coverage sweep ends.
      - The whole bench (every frame against the model), ``core_reset`` (resets in mid-render), and the accumulator's assertion that the coverage buffer changes only while its pipelines are idle.
+   * - C3
+     - Stroke setup in 17 slots with one divide step a cycle (latency 22 to 34 cycles, rate unchanged) and the far endpoint rebuilt in slot 14. The new text said that no path in setup chains two full-width subtractions, but three paths of release 1.0 still chain two carry chains (the differences and their magnitude in slot 0, the bottom row's sum and compare in slot 15, the centre's sum and range compare in slot 16). No fault in the arithmetic or control: the quotient widths and remainders of the three dividers, hw's saturation, the slope's rounding toward minus infinity, the first root bits, the endpoint rebuild at extreme coordinates, a stall, back-to-back segments, a gap, a core reset in mid-pipeline and the idle flag were worked through, the arithmetic also against a model of the step schedule on 342,352 cases.
+     - minor
+     - Fixed in the specification: no path chains two divider steps or two root bits, and the pipeline table lists the rebuild in slot 14.
+     - The whole bench (every entry through the model, ``edges`` for extreme coordinates, ``stalls`` and ``random`` for back-pressure, ``core_reset``), and the stage-margin report of the release 1.1 layout for the paths of setup.
