@@ -22,9 +22,11 @@ set_keep_hierarchy -all -across
 # DESIGN
 read_rtl -top trace_renderer {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/trace_renderer.sdc
-# Synthesis aims 30% beyond the layout's late derate. At 10% the divider steps of stroke setup met
-# in synthesis and missed by 1.0 ns once placed and extracted.
-set_timing_derate -late 1.30
+# Synthesis aims beyond the layout's late derate of 1.05 by what the placement estimates take.
+# With estimates priced as extracted, a netlist aimed at 1.20 met placement's margin of 1.1 ns
+# without setup repair there, with 722 cells fewer than at 1.30. At 1.15 the final setup slack
+# fell from 0.96 to 0.31 ns (Flow library, section Synthesis aim).
+set_timing_derate -late 1.20
 
 # CLOCK GATES
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
