@@ -32,11 +32,11 @@ Stages
    * - place
      - ``place``
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``scripts/endpoint_slack.tcl``, the block's ``place_regions.tcl``
-     - Global placement under the block's density caps, scan stitching, port buffers, tie cells, repair of limits on placement estimates and of setup on global routes, legalization, and the checks of constraints, unconstrained endpoints, macros and supplies
+     - Global placement under the block's density caps, scan stitching, port buffers, tie cells, repair of limits and setup on placement estimates, legalization, and the checks of constraints, unconstrained endpoints, macros and supplies
    * - cts
      - ``cts``
      - ``flow/cts.tcl``, ``flow/clock_balance.tcl``, ``scripts/clock_report.tcl``, the block's ``clock.tcl``
-     - The block's own clock structure, the tree builder below it, balancing of the trees, then repair of setup and hold on global routes and legalization
+     - The block's own clock structure, the tree builder below it, balancing of the trees, then repair of limits, setup and hold on placement estimates and legalization
    * - grt
      - ``grt``
      - ``flow/route.tcl`` (``ROUTE_STAGE=grt``), the block's ``route_regions.tcl``
@@ -62,9 +62,8 @@ Stages
      - ``flow/views/*.tcl``, ``flow/views/manifest.py``, ``scripts/extract_rc.tcl``
      - SPEF, constraints and a timing model for each corner, the abstract, and ``build/views`` with its manifest, as the integration notes list them
 
-Placement and the clock tree repair setup on placement estimates, and global route on its own routes with the layer values of the set-up and the block's route adjustments (``set_route_adjustments`` in ``flow/session.tcl``).
-Placement estimates run straight through the SRAMs and the crowded channels, and read up to 2.2 ns more slack on the longest setup paths than the global routes of the same placement, which go round them.
-Repairing on global routes from placement on removed most of that difference but doubled or tripled global-route overflow, so only global route carries a margin (run record "Stage margins").
+Placement and the clock tree repair setup on placement estimates, whose wires are priced as extracted (section Placement estimates), and global route on its own routes with the refitted layer values and the block's route adjustments (``set_route_adjustments`` in ``flow/session.tcl``).
+Each of the three stages repairs setup to its own margin (section Stage margins).
 The limits stage mends what is left over a slew or load limit on OpenROAD's extraction by resizing drivers, with one buffer on an SRAM output's net, and keeps the round with the fewest misses.
 
 The ECO stage calls the router's own repair of a routed block where ``tools/pnr_hooks.tcl`` defines one, or else extracts both corners itself and repairs with OpenROAD's commands.
@@ -75,6 +74,41 @@ Settings by stage
 
 The block's settings stand in ``flow/trace_renderer/config.tcl``, in the order of the stages.
 The tables give the main ones, with the reason that the config's comments record.
+
+Synthesis aim
+~~~~~~~~~~~~~
+
+Synthesis trades spare time for area, so its paths end close to the late derate that it aims at, and that aim decides how much placement has to repair.
+It aims beyond the layout's derate of 1.05 by what placement then adds: the wires of the placement estimate, the scan muxes, the clock gates and the stage margin.
+With placement estimates priced as extracted, we synthesized the release 1.1 RTL at three aims and placed each with the same settings (runs/README.rst, runs g1, g2 and b11f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Cells
+     - Endpoints under the margin at placement, clock tree, global route
+     - Overflow
+     - Final setup slack (ns)
+   * - 1.30 (release 1.0)
+     - 38,858
+     - 0, 0, 0
+     - 2,306
+     - +0.35
+   * - 1.20
+     - 38,136
+     - 0, 1, 1
+     - 2,046
+     - +0.32
+   * - 1.15 (RTL before the setup change)
+     - 37,142
+     - 0, 1, repair of 3,184 cells
+     - 3,070
+     - +0.31, against +0.96 at 1.30 on the same RTL
+
+The margins were 1.1, 1.4 and 1.2 ns in the first two runs and 0.8, 0.8 and 0.6 ns in the third.
+At 1.20 placement meets its margin without setup repair and the later stages repair one endpoint each, for 722 cells fewer than at 1.30, so synthesis aims at 1.20 (``tools/synth.tcl``).
+At 1.15 global route had to repair thousands of cells and the final slack fell by 0.65 ns.
 
 Floorplan
 ~~~~~~~~~
