@@ -226,6 +226,78 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.45
      - Sign-off of release 1.0
+   * - ref, release 1.0 settings, margins 1.6, 1.5 and 0.95 ns
+     - final
+     - +0.10 (OpenROAD extraction +0.52)
+     - 0
+     - +0.15
+     - 2,398
+     - 0
+     - 3.45
+     - Release 1.1
+   * - r11a, release 1.0 RTL, wire factors in the placement estimate, margins 0.8, 0.8 and 0.6 ns
+     - limits, stopped
+     - +0.13 (ECO)
+     - not extracted
+     - +0.10 (ECO)
+     - 3,442
+     - 0
+     - 3.45
+     - Release 1.1
+   * - b11b, drain output buffer
+     - limits, stopped on a port
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,673
+     - 0
+     - 3.45
+     - Release 1.1
+   * - b11c, drain and dispatch changes
+     - final
+     - +0.75 (OpenROAD extraction +0.96)
+     - 0
+     - +0.16
+     - 2,989
+     - 0
+     - 3.45
+     - Release 1.1
+   * - b11d, as b11c, placer without the wire factors
+     - final
+     - +0.27 (OpenROAD extraction +0.52)
+     - 0
+     - +0.16
+     - 2,368
+     - 0
+     - 3.45
+     - Release 1.1
+   * - b11f, as b11c, synthesis aimed at 1.15
+     - final
+     - +0.12 (OpenROAD extraction +0.31)
+     - 0
+     - +0.15
+     - 3,070
+     - 0
+     - 3.45
+     - Release 1.1
+   * - g1, all three RTL changes, margins 1.1, 1.4 and 1.2 ns
+     - final
+     - +0.16 (OpenROAD extraction +0.35)
+     - 0
+     - +0.15
+     - 2,306
+     - 0
+     - 3.45
+     - Release 1.1
+   * - g2, as g1, synthesis aimed at 1.20
+     - final
+     - +0.12 (OpenROAD extraction +0.32)
+     - 0
+     - +0.16
+     - 2,046
+     - 0
+     - 3.45
+     - Release 1.1
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.
