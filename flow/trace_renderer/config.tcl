@@ -33,7 +33,10 @@ set tie_cell [lindex $tie_low_cell 0]
 # The core is sized from the netlist so that standard cells, scan flops and taps fill
 # 45% of the area left outside the macros at the first placement.
 set core_aspect 1.6
-set core_utilization 0.45
+# The outline goal (3.54 mm2) was set at RTL freeze from 45%. Release 1.1 holds 5% more cell
+# area (stroke setup in 17 slots), and at 45.0% the die would be 3,542,600 um2, so the core is
+# sized at 45.4% (3,531,300 um2).
+set core_utilization 0.454
 set core_margin 5.0                 ;# die edge to core edge, room for the signal pins
 
 # Gaps between the outer macros and the core edge. Every face of the SRAMs has pins, so
