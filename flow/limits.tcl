@@ -180,7 +180,8 @@ for {set round 1} {1} {incr round} {
     }
   }
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [dict get $before [$net getName]] ne [net_pins $net]} {
+    if {![$net isSpecial] && (![dict exists $before [$net getName]]
+        || [dict get $before [$net getName]] ne [net_pins $net])} {
       dict set rerouted [$net getName] $net
     }
   }
