@@ -91,6 +91,7 @@ set block [ord::get_db_block]
 file delete $layout_dir/limits_violations.rpt
 set best_round 0
 set best_violations -1
+set route_failed 0
 for {set round 1} {1} {incr round} {
   extract_by_openroad
   set violations [limit_violations]
@@ -192,7 +193,14 @@ for {set round 1} {1} {incr round} {
   }
   puts "LIMITS round $round: nets routed again [dict size $rerouted]"
   global_route -end_incremental
-  detailed_route -output_drc $layout_dir/limits_violations.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  # A resized cell can be left without pin access, which stops the router: the best round
+  # before it is kept.
+  if {[catch {detailed_route -output_drc $layout_dir/limits_violations.rpt -droute_end_iter $droute_end_iteration \
+      -verbose 1} message]} {
+    puts "LIMITS round $round: detailed routing stopped ($message), the best round is kept"
+    set route_failed 1
+    break
+  }
 }
 check_antennas -report_file $layout_dir/limits_antennas.rpt
 report_worst_slack -max
@@ -200,7 +208,7 @@ report_worst_slack -min
 
 save_stage limits
 set violations_report $layout_dir/limits_violations.rpt
-if {$best_round != $round} {
+if {$route_failed || $best_round != $round} {
   file copy -force $layout_dir/limits_best.odb $layout_dir/limits.odb
   file copy -force $layout_dir/limits_best.def $layout_dir/limits.def
   set violations_report $layout_dir/limits_best_violations.rpt
