@@ -122,9 +122,9 @@ Floorplan
    * - ``core_aspect``, ``core_utilization``
      - 1.6, 0.45
      - The specification's rectangle and starting utilization
-   * - ``core_margin``
-     - 5.0 um
-     - Room for the signal pins between die and core edge
+   * - ``core_margin``, ``core_margin_north``
+     - 5.0, 3.0 um
+     - Room for the signal pins between die and core edge. The north edge has no pins, and 3 um there keeps the die of release 1.1 (5% more cell area than at RTL freeze) inside the outline goal of 3.54 mm2 without moving anything in the core (run record "Release 1.1")
    * - ``north_gap``, ``west_gap``, ``east_gap``
      - 17.5, 20.0, 20.0 um
      - Every face of the SRAMs has pins, so no outer macro sits flush. Each gap holds at least six rows, which get taps, tie cells and the routes to the outer face
@@ -177,6 +177,9 @@ Placement
    * - ``south_channel_density``
      - 20%
      - At 40% the south channel took the drain's output stage and much of the sorter, whose wires then climbed the east gap and the vertical channels
+   * - ``list_channel_density``
+     - 60%
+     - The vertical channels between the list macros held 200 to 750 overflowing gcell edges each in the runs of release 1.1, the most of any region and the most variable between runs
    * - ``side_gap_density``
      - 15%
      - The side gaps and the north gap are routing space. Detailed routing failed in the side gaps once cells filled them, and the open north gap held 11% of the overflowing gcell edges

@@ -56,12 +56,14 @@ puts [format "FLOORPLAN cells %.0f um2, scan swap %.0f um2, taps %.1f%%, macros 
 puts [format "FLOORPLAN core %.2f x %.2f um, aspect %.2f" $core_width $core_height \
   [expr {$core_width / $core_height}]]
 
+# The north edge may stand closer to the core than the others.
+set north_margin [expr {[info exists core_margin_north] ? $core_margin_north : $core_margin}]
 set core_x0 [expr {$site_width * round($core_margin / $site_width)}]
 set core_y0 [expr {$row_height * round($core_margin / $row_height)}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $north_margin}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_tracks
 

@@ -33,11 +33,14 @@ set tie_cell [lindex $tie_low_cell 0]
 # The core is sized from the netlist so that standard cells, scan flops and taps fill
 # 45% of the area left outside the macros at the first placement.
 set core_aspect 1.6
-# The outline goal (3.54 mm2) was set at RTL freeze from 45%. Release 1.1 holds 5% more cell
-# area (stroke setup in 17 slots), and at 45.0% the die would be 3,542,600 um2, so the core is
-# sized at 45.4% (3,531,300 um2).
-set core_utilization 0.454
+set core_utilization 0.45
+# The outline goal (3.54 mm2) was set at RTL freeze, and release 1.1 holds 5% more cell area
+# (stroke setup in 17 slots), so the die at 5 um round the core would be 3,544,400 um2. The
+# north edge, which has no pins, stands 3 um from the core (3,539,600 um2), which keeps every
+# pin, cell, macro and strap where it is. Smaller cores left pins over their slew limit after
+# routing (run record "Release 1.1").
 set core_margin 5.0                 ;# die edge to core edge, room for the signal pins
+set core_margin_north 3.0
 
 # Gaps between the outer macros and the core edge. Every face of the SRAMs has pins, so
 # none can sit flush: each gap holds at least six rows, which get taps (a row piece under
@@ -124,14 +127,13 @@ set estimate_res_factor 1.34
 set horizontal_channel_density 40
 set west_channel_density 55         ;# channels 1-2 and 2-3 over column 1
 set south_channel_density 20
+set list_channel_density 60         ;# vertical channels between the list macros
 set side_gap_density 15             ;# the side gaps and the north gap are routing space
-# Setup margins (stage-margins report, run record "Stage margins"): the 200 worst endpoints of
-# placement and clock tree lose up to 1.5 ns (95th percentile) by sign-off's extraction, almost
-# all of it in the data paths that placement estimates price too low. Repair on global routes
-# of their own with margins of 0.5 to 0.7 ns brought that to 0.65 and 0.55 ns but tripled the
-# global-route overflow, and slew repair on the routed block then failed, so these two stages
-# keep no margin and setup is closed from global route on.
-set place_setup_margin 0.0
+# Setup margins (Flow library, section Stage margins): each stage repairs setup to its own
+# margin on its own estimates. On the layouts of release 1.1 the 200 worst endpoints of
+# placement and the clock tree lost 0.8 to 2.3 ns at the 95th percentile by sign-off's
+# extraction, most of it to the routed block's slew repeaters (run record "Release 1.1").
+set place_setup_margin 1.4
 set tie_separation 2.0
 
 # CLOCK TREE
@@ -163,7 +165,7 @@ set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
-set cts_setup_margin 0.0
+set cts_setup_margin 1.4
 # Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
 # too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
 # slack after global route.
@@ -190,7 +192,7 @@ set channel_met1_adjustment 0.2
 # section Global-route estimates).
 set route_estimate_cap_factor 0.9
 set route_estimate_res_factor 0.9
-set grt_setup_margin 0.45
+set grt_setup_margin 1.2
 # Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
 # Keeping 40% in hand here took 13,900 buffers for 17,600 nets, and 30% took global routing to
 # over 20,000 overflowing gcell edges, so these are left to the ECO stage, which repairs on
@@ -217,7 +219,9 @@ set eco_cap_margin 10
 # a round follows for what the new routes bring.
 set limits_slew_margin 3
 set limits_cap_margin 3
-set limits_rounds 3
+# On a layout whose routed repair stopped short, the rounds took 69 pins to 24, 8 and 4 (run
+# r2 of release 1.1), so six rounds are allowed.
+set limits_rounds 6
 
 # SESSION
 source flow/session.tcl

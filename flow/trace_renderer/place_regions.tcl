@@ -46,3 +46,13 @@ lappend channel_blockages [create_blockage -region [list [lindex $columns 0] \
 # of the overflowing gcell edges, so it gets the side gaps' cap.
 lappend channel_blockages [create_blockage -region [list [lindex $columns 0] $gap_high \
   [lindex $columns end] [expr {[$core yMax] / double($dbu)}]] -max_density $side_gap_density]
+
+# The vertical channels between the list macros carry the list buses and much of stroke
+# setup. Uncapped, they held 200 to 750 overflowing gcell edges each, the most of any region
+# and the most variable between runs, so they are capped too.
+if {$list_channel_density < 100} {
+  foreach {x0 x1} [list $edge(u_seglist_0,xMax) $edge(u_seglist_1,xMin) $edge(u_seglist_1,xMax) $edge(u_seglist_2,xMin)] {
+    lappend channel_blockages [create_blockage -region [list $x0 $edge(u_seglist_1,yMin) $x1 $edge(u_seglist_1,yMax)] \
+      -max_density $list_channel_density]
+  }
+}
