@@ -298,6 +298,114 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.45
      - Release 1.1
+   * - i1, core at 45.4% for the outline goal, margins 1.45, 1.4 and 1.2 ns
+     - final
+     - +0.15 (OpenROAD extraction +0.50)
+     - 0
+     - +0.14
+     - 2,148
+     - 0
+     - 3.49
+     - Release 1.1 (30 pins over a slew limit)
+   * - i2, as i1, margins 1.45, 0.8 and 0.8 ns
+     - limits, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 2,715
+     - 0
+     - 3.49
+     - Release 1.1 (447 pins over a limit)
+   * - k1, k2, core of g2 moved 2.72 um south, global-route layer values at 0.9 and 1.0
+     - limits
+     - not extracted
+     - not extracted
+     - not extracted
+     - 1,927; 2,183
+     - 0
+     - 3.50
+     - Release 1.1 (619 and 190 pins over a limit)
+   * - m1, as k1 with a 30% slew margin at global route
+     - routed repair, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 2,912
+     - 0
+     - 3.50
+     - Release 1.1
+   * - m2, as k1, margins 1.1, 1.4 and 1.2 ns
+     - final
+     - +0.18 (OpenROAD extraction +0.32)
+     - 0
+     - +0.13
+     - 2,661
+     - 0
+     - 3.50
+     - Release 1.1 (24 pins over a limit)
+   * - n1, n2, routed repair of m2 again with no slew margin, with twelve rounds
+     - limits
+     - not extracted
+     - not extracted
+     - not extracted
+     - 2,661
+     - 0
+     - 3.50
+     - Release 1.1 (101 and 24 pins over a limit)
+   * - q1, q2, core 2362.56 x 1479.68 um, margins 1.1 / 1.7, 1.4 / 1.7, 1.2 ns
+     - limits
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,470; 3,554
+     - 0
+     - 3.50
+     - Release 1.1 (194 pins over a limit, not finished)
+   * - r1, r2, OpenROAD's repair of the routed q1 and m2
+     - limits
+     - -5.84 (r1, ECO); +0.37 (r2, ECO)
+     - not extracted
+     - +0.16, +0.15 (ECO)
+     - 3,470; 2,661
+     - 0
+     - 3.50
+     - Release 1.1 (329 and 4 pins over a limit)
+   * - s1, s2, core of g2, north and east edges 3.5 um from it
+     - routed repair, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 3,632; 3,161
+     - 0
+     - 3.50
+     - Release 1.1
+   * - t1, north edge 3 um from the core, list channels at 60%, margins 1.1, 1.4 and 1.2 ns
+     - final
+     - +0.22 (OpenROAD extraction +0.55)
+     - 0
+     - +0.15
+     - 2,428
+     - 0
+     - 3.50
+     - Release 1.1 (36 pins over a limit)
+   * - t2, as t1, margins 1.4, 1.4 and 1.2 ns
+     - final
+     - +0.25 (OpenROAD extraction +0.59)
+     - 0
+     - +0.14
+     - 1,950
+     - 0
+     - 3.50
+     - Release 1.1 (1 pin over a limit)
+   * - t3, as t1 without the list channel cap
+     - routed repair, stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 4,175
+     - 0
+     - 3.50
+     - Release 1.1
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.
