@@ -43,6 +43,46 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Halfway between a net's driver and the middle of its loads, in microns, moved out of any
+# macro to 10 um past its nearer edge above or below.
+proc net_midpoint {net} {
+  set block [$net getBlock]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set load_x 0.0
+  set load_y 0.0
+  set loads 0
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    if {[$term isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+      incr loads
+    }
+  }
+  lassign $driver driver_x driver_y
+  set x [expr {($driver_x + $load_x / $loads) / 2.0}]
+  set y [expr {($driver_y + $load_y / $loads) / 2.0}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 10.0 * $micron}]
+      } else {
+        set y [expr {[$box yMax] + 10.0 * $micron}]
+      }
+    }
+  }
+  return [list [expr {$x / $micron}] [expr {$y / $micron}]]
+}
+
 # The next drive strength of a cell's own family that any step may use, or nothing.
 proc stronger_master {master} {
   global dont_use
@@ -135,11 +175,18 @@ for {set round 1} {1} {incr round} {
     }
   }
   set resized {}
+  set strongest {}
   dict for {name inst} $drivers {
     set master [stronger_master [$inst getMaster]]
     if {$master ne ""} {
       $inst swapMaster $master
       lappend resized $inst
+    } else {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          dict set strongest [[$term getNet] getName] [$term getNet]
+        }
+      }
     }
   }
   puts "LIMITS round $round: [llength $resized] of [dict size $drivers] drivers take a stronger cell"
@@ -152,6 +199,14 @@ for {set round 1} {1} {incr round} {
       -buffer_name limits_buffer -net_name limits_net]
   }
   puts "LIMITS round $round: $buffered SRAM output nets take a buffer"
+
+  # A driver that is already its family's strongest cell drives too long a wire, such as a
+  # scan hop across a macro column, so a buffer goes halfway along it, outside the macros.
+  dict for {name net} $strongest {
+    lappend resized [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+      -location [net_midpoint $net] -buffer_name limits_buffer -net_name limits_net]
+  }
+  puts "LIMITS round $round: [dict size $strongest] nets of the strongest drivers take a buffer halfway"
   if {![llength $resized]} {
     break
   }
