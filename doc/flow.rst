@@ -275,10 +275,15 @@ ECO and limits
      - The clock-tree stage's hold margin less the part that extraction at the fast corner already shows
    * - ``eco_slew_margin``, ``eco_cap_margin``
      - 10%, 10%
-     -
+     - With no margin the routed repair ended at 11 slews over the limit on the router's extraction and 101 on OpenROAD's (run n1 of release 1.1)
    * - ``limits_slew_margin``, ``limits_cap_margin``, ``limits_rounds``
-     - 3%, 3%, 3
-     - The repair reads OpenROAD's extraction, which sign-off reads, so little is kept in hand. The router's own extraction read up to 18% less wire capacitance on the nets that sign-off then found over their limits
+     - 3%, 3%, 6
+     - The repair reads OpenROAD's extraction, which sign-off reads, so little is kept in hand. The router's own extraction read up to 18% less wire capacitance on the nets that sign-off then found over their limits. One layout was still converging after three rounds (69, 24, 8 and 4 pins)
+
+The router's repair of the routed block (``tools/pnr_hooks.tcl``) takes up to twelve rounds, each of which it takes back when it costs more than it mends. On the release 1.1 layout it stopped after its seventh round, which it took back, with one slew over the limit on its own extraction, and the limits stage mended the rest.
+The limits stage resizes the driver of each net over a limit, buffers an SRAM output next to the macro, and buffers the net of a driver already at its family's strongest cell halfway along it, moved out of any macro under that point.
+The last case is a scan hop across a macro column: on the release 1.1 layout one ran 712 um from a ``buf_16``.
+A round whose detailed routing stops, for instance on a resized cell without pin access, ends the stage, and the stage always keeps its best round.
 
 Technology set-up
 -----------------
@@ -593,38 +598,45 @@ The clock part is the change of the required time, which moves with the capture 
 The data part is the change of the arrival from the first pin to the endpoint, which moves with the cells and wires of the path.
 The two add up to the loss, and the report lists them for the 20 worst losses of each stage.
 
-Placement estimates read up to 2.2 ns more slack on the longest paths than the global routes of the same placement.
-Repair on global routes from placement on, with margins in force, brought the placement and clock-tree losses to 0.65 and 0.55 ns but doubled or tripled global-route overflow, and the routed block's slew repair then failed (run record "Stage margins").
-So placement and the clock tree keep no margin, global route keeps 0.45 ns, and the ECO stage closes setup on extracted wires.
+Each stage repairs setup to its margin on its own estimates: placement and the clock tree on placement estimates priced as extracted (section Placement estimates), global route on its global routes.
+The margins are 1.4, 1.4 and 1.2 ns.
+With the release 1.1 netlist (synthesis aimed at 1.20) placement met its margin with four endpoints repaired, the clock tree with nine and global route with two, and global-route overflow fell to 1,950 gcell edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Margin (ns)
      - 95th-percentile loss (ns)
+     - Mean loss (ns)
      - Clock part, 20 worst (ns)
      - Data part, 20 worst (ns)
-     - Margin (ns)
    * - Placement
-     - 1.54
-     - 0.22
-     - 1.34
-     - 0
+     - 1.4
+     - 0.79
+     - -0.18
+     - 0.21
+     - 0.81
    * - Clock tree
-     - 1.48
-     - 0.05
-     - 1.44
-     - 0
+     - 1.4
+     - 1.84
+     - 0.29
+     - -0.07
+     - 1.87
    * - Global route
-     - 0.93
-     - -0.06
-     - 1.00
-     - 0.45
+     - 1.2
+     - 1.47
+     - 0.11
+     - -0.01
+     - 1.48
 
-The figures are those of the release layout (commit ``a5a9fee``); the clock and data parts are the means over each stage's 20 worst losses.
-Only the global-route margin is derived from a measured loss: 0.39 ns at the 95th percentile in the run that repaired on global routes from placement on.
-Its loss in the release layout is larger (0.93 ns) because the 64-load tree of ``m_axis_tready`` gains slew buffers and hold padding after global route, and all the other stages' losses lie on the same tree and on long arithmetic paths.
-These are the figures that the next blocks start from, with the stage-margin item still open in this one.
+The figures are those of the release 1.1 layout; the clock and data parts are the means over each stage's 20 worst losses.
+Placement's margin holds its rule, and the clock tree's and global route's do not.
+Their largest losses all start at ``u_setup.s8_width``, whose bits feed the product ``W * L`` of stroke setup's slot 8: after global route the routed block's repair puts slew repeaters on those nets, and the paths gain 14 to 20 pins and 1.5 to 2 ns.
+No estimate before detailed routing foresees those repeaters, and a margin that covers them has to be taken on every path.
+Raising the margins did not end the misses on earlier layouts of this release (run record "Release 1.1"): at 1.6, 1.5 and 0.95 ns the clock tree lost 1.67 ns, and at 1.45, 1.4 and 1.2 ns placement and the clock tree lost 2.27 and 2.17 ns, where the routed repair converged less well.
+The next step is in the RTL: the width's bits registered once more for the multiplier, or the product spread over two cycles, so that the repeaters are not needed.
+The margins of 1.4, 1.4 and 1.2 ns are the defaults that a next block starts from, with the stage-margin item still open in this one.
 
 
 A next block
