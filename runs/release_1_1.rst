@@ -124,8 +124,41 @@ Four changes to the repair did not make a failing layout pass:
 - routed repair with no slew margin (``n1``): 11 slews on the router's extraction and 101 on OpenROAD's;
 - OpenROAD's own repair in place of the router's, one round on its extraction (``r1`` on ``q1``, ``r2`` on ``m2``): ``r1`` ended at -5.84 ns of setup with 329 pins over, while on ``r2`` the limits stage took 69 pins to 24, 8 and 4 in three rounds.
 
-So the release keeps the core of ``g2`` and meets the outline by bringing the north and east die edges to 3.5 um from the core (3,538,580 um2), which leaves every cell, macro and strap where it was.
-The limits stage may now take six rounds, since ``r2`` was still converging after three, and a round whose detailed routing stops keeps the best round before it (``i2`` and ``n1`` stopped there).
+The smallest change to ``g2`` that meets the outline moves no cell of the core: the north edge, which has no pins, 3 um from the core (3,539,640 um2).
+It did not give ``g2`` back: with it alone (``t3``) placement came out differently and overflow rose to 4,175, and with the north and east edges at 3.5 um (``s1``, ``s2``) to 3,632 and 3,161.
+In those runs the vertical channels between the list macros held 370 to 750 overflowing edges each, against about 200 in ``g2`` and 120 to 150 in release 1.0, the most variable region of every congestion report, so they are capped at 60% during global placement (``list_channel_density``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - List channels
+     - Margins (ns)
+     - Overflow (list channels)
+     - Slews after the routed repair, its own extraction
+     - Pins over a limit after the limits stage
+   * - ``t3``
+     - uncapped
+     - 1.1 / 1.4 / 1.2
+     - 4,175
+     - 310, rounds taken back
+     - not run
+   * - ``t1``
+     - 60%
+     - 1.1 / 1.4 / 1.2
+     - 2,428
+     - 39
+     - 36, routing stopped in round 2
+   * - ``t2``
+     - 60%
+     - 1.4 / 1.4 / 1.2
+     - 1,950 (34 and 57)
+     - 13 after six rounds, still falling
+     - 1
+
+In ``t2`` the routed repair was still mending when its six rounds ran out, so it may now take twelve; it stopped after its seventh with one slew left.
+The last pin over a limit was the scan input of ``g_engine[2].slot_c[8]``, 0.52 ns: its chain hop runs 712 um across macro column 2 from a ``buf_16``, which the limits stage cannot make stronger.
+The limits stage now buffers such a net halfway, moved out of the list macro under that point, and the release layout then had no pin over a limit after its fourth round (``u2``, and the release run).
 
 Margins in force
 ----------------
@@ -163,5 +196,29 @@ Margins in force
      - 0 / 1 / 1
      - 2,046
      - +0.32
+   * - ``i1``
+     - 1.45 / 1.4 / 1.2
+     - 2.27 / 2.17 / 1.06
+     - 22 / 0 / 3
+     - 2,148
+     - +0.50, 30 pins over a limit
+   * - ``m2``
+     - 1.1 / 1.4 / 1.2
+     - 1.64 / 1.64 / 0.55
+     - 15 / 1 / 8
+     - 2,661
+     - +0.32, 24 pins over a limit
+   * - ``t2`` and the release
+     - 1.4 / 1.4 / 1.2
+     - 0.79 / 1.84 / 1.47
+     - 4 / 9 / 2
+     - 1,950
+     - +0.59
 
 Final slack is the worst setup slack on OpenROAD's extraction at ss in the functional mode.
+The release's stages resized and added these cells: placement 9,720 resized (6,766 up) and 40 buffers for setup, 789 for slew and load; the clock tree 5,681 resized, 1,959 buffers added and 2,723 taken out; global route 6,238 resized, 283 added and 82 taken out for setup, 211 for slew and load.
+Placement's margin holds its rule and the other two do not.
+Every one of the 20 worst losses of the clock tree and global route starts at ``u_setup.s8_width``, whose bits feed stroke setup's product ``W * L``: after global route the routed repair puts slew repeaters on those nets, and the paths gain 14 to 20 pins and 1.5 to 2 ns.
+The losses moved between layouts with how well the routed repair converged, by up to 1 ns at the same margins (``g2``, ``m2``), so a higher margin does not settle the rule either (``i1``).
+The next step is in the RTL: the width's bits registered once more for the multiplier, or the product spread over two cycles.
+After the three RTL changes, the estimates, the synthesis aim and four sets of margins, the item stays open with these figures.
