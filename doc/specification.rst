@@ -176,8 +176,8 @@ The first five root bits are the exception, because their remainders have at mos
      - 16
 
 Release 1.0 had 11 slots (22 cycles) with two steps a cycle.
-Those paths, up to 86 pins after placement, were among the largest losses of slack between placement and extraction, and synthesis aims at a late derate of 1.30 to cover them (run records "Stage margins" and "Sign-off of release 1.0").
-Release 1.1 takes one step a cycle so that placement can carry a setup margin of about 1.5 ns at ss.
+Those paths, up to 86 pins after placement, were among the largest losses of slack between placement and extraction, and synthesis aimed at a late derate of 1.30 to cover them (run records "Stage margins" and "Sign-off of release 1.0").
+Release 1.1 takes one step a cycle so that placement can carry a setup margin of about 1.5 ns at ss, and synthesis now aims at 1.20.
 
 List entry
 ~~~~~~~~~~
