@@ -528,6 +528,8 @@ OpenROAD's estimate commands take one value a micron for the whole block, so the
 
 The loss here is the estimate's slack less the extracted slack of the same endpoint, with propagated clocks in both, so it is the part of a stage's loss that the wire model makes.
 The factors apply at both corners.
+On the release 1.1 layout the same comparison gave 1.544 and 1.342 over all nets (1.736 and 1.760 round a macro), and the factors took the 95th-percentile loss of the 200 worst endpoints from 0.65 to 0.07 ns and those outside 0.6 ns from 26 to none.
+Regions in ``make placement-estimate`` are counted between the macros' edges, so their numbers follow the floorplan.
 
 Global-route estimates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -642,7 +644,7 @@ The margins of 1.4, 1.4 and 1.2 ns are the defaults that a next block starts fro
 A next block
 ------------
 
-A next block reuses ``flow/``, ``flow/setup/``, ``tools/`` and the stage scripts in ``scripts/`` (``endpoint_slack.tcl``, ``clock_report.tcl``, ``extract_rc.tcl``, ``extracted_slack.tcl``, ``stage_margins.py``, ``rc_correlation.py``) as they are.
+A next block reuses ``flow/``, ``flow/setup/``, ``tools/`` and the stage scripts in ``scripts/`` (``endpoint_slack.tcl``, ``clock_report.tcl``, ``extract_rc.tcl``, ``extracted_slack.tcl``, ``estimated_slack.tcl``, ``routed_estimate.tcl``, ``net_detour.tcl``, ``net_detour.py``, ``stage_margins.py``, ``rc_correlation.py``) as they are.
 It writes its own folder ``flow/<block>/``, its ``design.json``, its constraints in ``constraints/`` and its ``signoff/`` files, and sets ``DESIGN`` in the Makefile, which names the folder.
 
 .. list-table::

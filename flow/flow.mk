@@ -131,7 +131,6 @@ rc-correlation: $(LAYOUT)/grt.odb $(LAYOUT)/drt_extracted_slack.tsv
 # flow's wire factors, against OpenROAD's extraction of those routes: net by net (routed length,
 # capacitance and resistance by region of the floorplan) and endpoint by endpoint.
 ESTIMATE_FACTORS = $(shell sed -n 's/^set estimate_\(cap\|res\)_factor \([0-9.]*\).*/\2/p' $(LAYOUT_CONFIG))
-ESTIMATE_REGIONS = --rows 463.1 543.36 959.9 1040.16 --columns 708 838.58 1521.7 1651.86
 
 $(LAYOUT)/drt_estimate_%.tsv: $(LAYOUT)/drt.odb scripts/estimated_slack.tcl $(LAYOUT_CONFIG)
 	TECH_DIR=$(TECH) DEF_FILE=$(LAYOUT)/drt.def LAYER_RC=$(TECH)/layer_rc_max.tcl SDC_FILES="$(LAYOUT_SDC)" \
@@ -146,7 +145,7 @@ $(LAYOUT)/drt_nets.tsv: $(LAYOUT)/drt.odb scripts/net_detour.tcl
 
 placement-estimate: $(LAYOUT)/drt_nets.tsv $(LAYOUT)/drt_estimate_plain.tsv $(LAYOUT)/drt_estimate_flow.tsv \
     $(LAYOUT)/drt_extracted_slack.tsv $(LAYOUT)/drt_ss_100C_1v60.spef
-	python3 scripts/net_detour.py --pins $(LAYOUT)/drt_nets.tsv --def $(LAYOUT)/drt.def $(ESTIMATE_REGIONS) \
+	python3 scripts/net_detour.py --pins $(LAYOUT)/drt_nets.tsv --def $(LAYOUT)/drt.def \
 	    --estimate $(LAYOUT)/drt_estimate_plain.spef --extracted $(LAYOUT)/drt_ss_100C_1v60.spef
 	@echo "endpoints, placement estimate without factors:"
 	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/drt_estimate_plain.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv \

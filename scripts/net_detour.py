@@ -71,8 +71,6 @@ def main():
     parser.add_argument("--estimate", help="SPEF of the placement estimate of the same DEF")
     parser.add_argument("--extracted", help="SPEF of the extraction of the same DEF")
     parser.add_argument("--shortest", type=float, default=20.0, help="nets shorter than this (um) are left out")
-    parser.add_argument("--rows", type=float, nargs="*", default=[], help="y of region edges, um")
-    parser.add_argument("--columns", type=float, nargs="*", default=[], help="x of region edges, um")
     args = parser.parse_args()
 
     lengths = routed_lengths(args.def_path)
@@ -92,9 +90,7 @@ def main():
             if routed is None:
                 missing += 1
                 continue
-            x, y = float(row["x_um"]), float(row["y_um"])
-            column = sum(x >= edge for edge in args.columns)
-            band = sum(y >= edge for edge in args.rows)
+            band, column = row["row"], row["column"]
             kind = "round a macro" if row["crosses_macro"] == "1" else "clear"
             two_or_three = int(row["pins"]) <= 3
             wires = (estimate.get(name), extracted.get(name))

@@ -13,12 +13,30 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # MACRO OUTLINES
+# Regions of the floorplan are counted between the macros' edges: a net's row and column are
+# the numbers of macro edges below and left of its middle.
 set macros {}
+set x_edges {}
+set y_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend x_edges [$box xMin] [$box xMax]
+    lappend y_edges [$box yMin] [$box yMax]
   }
+}
+set x_edges [lsort -integer -unique $x_edges]
+set y_edges [lsort -integer -unique $y_edges]
+
+proc edges_below {edges value} {
+  set count 0
+  foreach edge $edges {
+    if {$value >= $edge} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # A net crosses a macro where the straight segment between two of its pins runs through one.
@@ -38,7 +56,7 @@ proc segment_crosses {x0 y0 x1 y1 box} {
 }
 
 set out [open $::env(DETOUR_FILE) w]
-puts $out [join {net pins hpwl_um x_um y_um crosses_macro} \t]
+puts $out [join {net pins hpwl_um x_um y_um row column crosses_macro} \t]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -77,6 +95,8 @@ foreach net [$block getNets] {
   }
   puts $out [join [list [$net getName] $pins [format %.2f [expr {$hpwl / $micron}]] \
     [format %.1f [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2 / $micron}]] \
-    [format %.1f [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2 / $micron}]] $crosses] \t]
+    [format %.1f [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2 / $micron}]] \
+    [edges_below $y_edges [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]] \
+    [edges_below $x_edges [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]] $crosses] \t]
 }
 close $out
