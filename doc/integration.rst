@@ -5,14 +5,14 @@ The trace renderer is handed over as a flat hard block on sky130hd, with its lay
 It takes segments from host fetch on its west edge and sends stripes to the formatter from its east edge, both on 64-bit AXI4-Stream at 75 MHz, and is configured over a byte-wide register ring at 10 MHz.
 What the ports carry is specified in the interface description, and these notes give what the chip needs to place, feed, clock, test and time the block.
 
-Figures come from the release layout of commit ``a5a9fee``, built from a fresh clone, from its sign-off run and from the project's own reports on that layout.
+Figures come from the release layout of commit ``d1a6f1f``, built from a fresh clone, from its sign-off run and from the project's own reports on that layout.
 Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2359.74 by 1479.24 um, with its origin at the lower left corner.
-Its core is 2349.68 by 1468.8 um, with its lower left corner at (5.06, 5.44).
+The block is a rectangle of 2378.6 by 1488.12 um, with its origin at the lower left corner.
+Its core is 2368.54 by 1479.68 um, with its lower left corner at (5.06, 5.44), 5 um from the west, south and east edges and 3 um from the north edge, which has no pins.
 Signal pins lie on the die edge, on met3 on the west and east edges and on met2 on the south edge.
 The stream pins stand at the mouths of the channels that hold fetch and the drain, so that their wires inside the block stay short.
 
@@ -30,13 +30,13 @@ The stream pins stand at the mouths of the channels that hold fetch and the drai
      - west
      - met3
      - 75
-     - y 936.0 to 1053.0
+     - y 942.8 to 1051.6
    * - Stripe stream
      - ``m_axis_*``
      - east
      - met3
      - 73
-     - y 438.3 to 536.2
+     - y 438.3 to 574.3
    * - Ring, with its clock and reset
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - south
@@ -48,13 +48,13 @@ The stream pins stand at the mouths of the channels that hold fetch and the drai
      - south
      - met2
      - 1
-     - x 1180.13
+     - x 1189.33
    * - Core reset, scan and test
      - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - south
      - met2
      - 21
-     - x 2.1 to 2357.3
+     - x 2.1 to 2376.6
    * - Supplies
      - ``VPWR``, ``VGND``
      - across the block
@@ -70,13 +70,13 @@ Clocks
 ------
 
 ``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 40 taps.
-Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 51 copies in all.
+Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 59 copies in all.
 Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
 ``ring_clk`` is asynchronous to ``clk`` and has its own small tree, which only the ring ports and the handshake's synchronizers use.
 
 ``make clock-signoff`` measures the core clock on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
-Its figures are the late arrivals of the rising edge, derates included, at all 8,145 sinks (8,127 register clock pins and the 18 SRAM clock pins).
-The 60 clock gates, copies included, are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
+Its figures are the late arrivals of the rising edge, derates included, at all 8,869 sinks (8,851 register clock pins and the 18 SRAM clock pins).
+The 68 clock gates, copies included, are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
 
 .. list-table:: Core clock at every sink
    :header-rows: 1
@@ -87,23 +87,23 @@ The 60 clock gates, copies included, are left out of the skew, because each gate
      - Latest (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.720
-     - 2.891
-     - 3.001
-     - 0.281
+     - 2.838
+     - 2.986
+     - 3.140
+     - 0.302
    * - tt_025C_1v80
-     - 1.521
-     - 1.633
-     - 1.703
-     - 0.182
+     - 1.594
+     - 1.683
+     - 1.764
+     - 0.169
    * - ff_n40C_1v95
-     - 1.016
-     - 1.102
-     - 1.155
-     - 0.139
+     - 1.059
+     - 1.133
+     - 1.188
+     - 0.129
 
-At the 149 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
-The release run of that target stopped on a fault of its script, which still took ``s_axis_tkeep`` for unread, so these figures come from the script of commit ``bd62d05`` on the same layout and SPEFs.
+At the 215 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
+The drain's output buffer holds two entries of the stripe stream's 72 output bits, so there are more port registers than in release 1.0.
 The chip must add a delay at the block's ``clk`` pin so that these registers are clocked with the neighbours' port registers: the neighbours' latency less the mean.
 We take the neighbours' port registers at 3.5 ns at ss as their latest arrival, and at 3.17 ns (3.5 x 0.95 / 1.05) as their earliest.
 At tt and ff their latency is an estimate, the ss figure scaled as the block's own mean arrival scales.
@@ -120,26 +120,26 @@ A chain of the kit's clock buffers scales across corners as the block's own tree
      - Delay to add at ``clk`` (ns)
      - Neighbour early by at most (ns)
    * - ss_100C_1v60
-     - 2.567
-     - 2.771
-     - 2.960
+     - 2.588
+     - 2.797
+     - 3.036
      - 3.500
-     - 0.729
-     - 0.853
+     - 0.703
+     - 0.723
    * - tt_025C_1v80
-     - 1.458
-     - 1.573
-     - 1.674
-     - 1.977, estimate
-     - 0.404, estimate
-     - 0.391
+     - 1.463
+     - 1.580
+     - 1.696
+     - 1.973, estimate
+     - 0.393, estimate
+     - 0.326
    * - ff_n40C_1v95
-     - 0.976
-     - 1.064
-     - 1.145
-     - 1.334, estimate
-     - 0.270, estimate
-     - 0.225
+     - 0.979
+     - 1.062
+     - 1.160
+     - 1.328, estimate
+     - 0.266, estimate
+     - 0.156
 
 Once the chip adds that delay, a neighbour's port registers can still be clocked ahead of the block's mean by the neighbour's own skew, which the specification does not give.
 The block holds its stream inputs against a neighbour that is early by up to their input hold slack against the block's reference register, the last column.
@@ -150,7 +150,7 @@ Port budgets
 ------------
 
 The constraints (``constraints/trace_renderer.sdc``) count every port budget from the block's mean clock arrival at its registers, which sign-off takes as a reference register near that mean at each corner.
-Sign-off also compares the clock arrival at every port register with that mean, and the largest difference is 0.096 ns (the core reset synchronizer, in shift at ss).
+Sign-off also compares the clock arrival at every port register with that mean, and the largest difference is 0.139 ns.
 Every stream and ring port is registered at the boundary, and no path runs from one port to another.
 
 .. list-table::
@@ -220,20 +220,20 @@ No credit is taken the other way, so inputs keep a minimum delay of 0 and output
      - Offset from that mean (ns)
      - Offset in the constraints (ns)
    * - ss_100C_1v60
-     - 2.753
-     - 0.88
+     - 2.844
+     - 0.80
      - 0.86
    * - tt_025C_1v80
-     - 1.555
-     - 0.50, estimate
+     - 1.603
+     - 0.45, estimate
      - 0.49, estimate
    * - ff_n40C_1v95
-     - 1.049
-     - 0.34, estimate
+     - 1.079
+     - 0.30, estimate
      - 0.33, estimate
 
-The constraints carry offsets that were set from the mean arrival of an earlier layout, and these fall 0.007 to 0.025 ns short of the release layout's own.
-The timing against the neighbours' clocks below takes their latency directly, and every stream port passes it at every corner with at least 0.287 ns (hold at ``s_axis_tready``, ff), so the shortfall is covered.
+The constraints carry offsets that were set from the mean arrival of an earlier layout, and these lie 0.03 to 0.06 ns above the release layout's own, so they ask slightly more than the neighbours need.
+The timing against the neighbours' clocks below takes their latency directly, and every stream port passes it at every corner with at least 0.329 ns (hold at ``m_axis_tdata[50]``, ff).
 
 Sign-off times each corner in its own session with that corner's offset.
 The flow times both of its corners in one session, so it takes the ss offset for input setup and the ff offset for output hold.
@@ -281,7 +281,7 @@ No chain crosses a clock domain, and none ends on a synchronizer's first stage.
    * - 0 to 7
      - ``clk``
      - ``scan_in[7:0]`` to ``scan_out[7:0]``
-     - 1,015 to 1,016
+     - 1,106 to 1,107
    * - 8
      - ``ring_clk``
      - ``scan_in[8]`` to ``scan_out[8]``
@@ -297,7 +297,7 @@ The chain lengths are those of the release layout, and the scan flush passes on 
 Power
 -----
 
-The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, horizontal and as long as the core is wide (x 5.06 to 2354.74 um).
+The block's supply pins are its met5 straps, ``VPWR`` and ``VGND``, horizontal and as long as the core is wide (x 5.06 to 2373.60 um).
 They cross the whole block, SRAMs included, so the chip's met5 grid joins them by continuing on the same pitch.
 The SRAMs take their supplies ``vccd1`` and ``vssd1`` from the same nets.
 
@@ -330,18 +330,18 @@ The chip's drop from its bumps to those straps adds to the block's, so the chip'
    * - Part
      - Power (mW)
    * - Clock network
-     - 11.28
+     - 11.95
    * - Registers
-     - 14.91
+     - 15.15
    * - Combinational cells
-     - 8.84
+     - 10.12
    * - SRAMs
-     - 90.25
+     - 90.23
    * - Total
-     - 125.28
+     - 127.46
 
-The SRAMs' share is what their typical-only Liberty views give (36.25 mW) and the 6 mW that sign-off adds for each of the nine.
-Sign-off splits the rest by kind: 57.43 mW internal, 13.70 mW switching and 0.15 mW leakage.
+The SRAMs' share is what their typical-only Liberty views give (36.23 mW) and the 6 mW that sign-off adds for each of the nine.
+Sign-off splits the rest by kind: 58.40 mW internal, 14.91 mW switching and 0.15 mW leakage.
 
 .. list-table:: Static IR drop on that power, estimate
    :header-rows: 1
@@ -353,7 +353,7 @@ Sign-off splits the rest by kind: 57.43 mW internal, 13.70 mW switching and 0.15
      - 0.049% (0.879 mV)
      - ``u_cov_3``
    * - ``VGND``
-     - 0.050% (0.908 mV)
+     - 0.048% (0.871 mV)
      - ``u_cov_0``
 
 SRAM figures
@@ -415,7 +415,7 @@ Open items
 ----------
 
 Sign-off (the ``signoff`` command) passed all 29 of its checks that apply on the release layout.
-The block misses three of the project's own targets, which the command does not measure.
+The block misses two of the project's own targets, which the command does not measure.
 They stand in the pending list with these figures:
 
 .. list-table::
@@ -424,18 +424,17 @@ They stand in the pending list with these figures:
    * - Target
      - Release layout
      - Recorded in
-   * - No global-route overflow at 45% starting utilization
-     - 2,054 gcell edges over capacity, and detailed routing ends with no violation
-     - Run record "Congestion in the horizontal channels"
-   * - The flow's layer RC puts each of the 200 worst setup endpoints after global route within 0.6 ns of its extracted slack
-     - 17 of 200 outside, the largest 0.96 ns away, mean difference +0.15 ns
-     - Flow library, section Layer RC
+   * - No global-route overflow at the specified starting utilization
+     - 1,950 gcell edges over capacity, and detailed routing ends with no violation
+     - Run record "Release 1.1", section Layer RC and overflow
    * - The setup margin of placement, clock tree and global route is at least the 95th percentile of the slack each loses by extraction
-     - 95th-percentile losses of 1.54, 1.48 and 0.93 ns against margins of 0, 0 and 0.45 ns, in that order
-     - Run record "Stage margins"
+     - 95th-percentile losses of 0.79, 1.84 and 1.47 ns against margins of 1.4, 1.4 and 1.2 ns, in that order
+     - Flow library, section Stage margins
 
-None of them changes the block's timing at its ports.
+The flow's layer RC now puts every one of the 200 worst setup endpoints after global route within 0.6 ns of its extracted slack (largest 0.48 ns, mean +0.06 ns), so that target is met.
+
+Neither changes the block's timing at its ports.
 The views and every timing figure in these notes come from the detailed routes and their extraction, while these targets judge the flow's stages before detailed routing.
 They matter to the chip in two ways.
 An ECO on the block must be timed on extraction, because the flow's estimates differ from it by the figures above.
-The stage margins are not yet fit to be the defaults for the chip's next blocks.
+The stage margins of the clock tree and global route do not yet cover their losses, so a next block starting from them must measure its own.

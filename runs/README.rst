@@ -406,6 +406,24 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.1
+   * - u1, u2, routed repair of t2 with twelve rounds; limits with the halfway buffer
+     - limits
+     - +0.25 (ECO)
+     - 0
+     - +0.14 (ECO)
+     - 1,950
+     - 0
+     - 3.50
+     - Release 1.1 (1 pin, then none)
+   * - release 1.1, commit d1a6f1f from a fresh clone (the settings of t2)
+     - final, sign-off
+     - +0.25 (sign-off +0.59)
+     - 0
+     - +0.14 (sign-off +0.14 at ff)
+     - 1,950
+     - 0
+     - 3.50
+     - Release 1.1
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

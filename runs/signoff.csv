@@ -1,17 +1,17 @@
 name,figure,value
 trace_renderer,bench_drain_cycles,512
-trace_renderer,bench_merge_words_per_kcycle,1834
-trace_renderer,bench_narrow_merge_words_per_kcycle,1876
-trace_renderer,cell_area_um2,516652
-trace_renderer,core_area_um2,3.45121e+06
-trace_renderer,die_area_um2,3.49062e+06
+trace_renderer,bench_merge_words_per_kcycle,1833
+trace_renderer,bench_narrow_merge_words_per_kcycle,1874
+trace_renderer,cell_area_um2,551509
+trace_renderer,core_area_um2,3.50468e+06
+trace_renderer,die_area_um2,3.53964e+06
 trace_renderer,excepted_endpoints,1077
 trace_renderer,exceptions,15
-trace_renderer,hold_slack_ns,0.119997
+trace_renderer,hold_slack_ns,0.14129
 trace_renderer,max_delays_ns,13.333
 trace_renderer,period_ns,13.333
-trace_renderer,power_mw,125.278
-trace_renderer,setup_slack_ns,0.300834
-trace_renderer,synth_cells,37686
-trace_renderer,timed_endpoints,34734
-trace_renderer,wire_length_um,2.64357e+06
+trace_renderer,power_mw,127.457
+trace_renderer,setup_slack_ns,0.586473
+trace_renderer,synth_cells,38127
+trace_renderer,timed_endpoints,37586
+trace_renderer,wire_length_um,2.78358e+06
