@@ -222,3 +222,102 @@ Every one of the 20 worst losses of the clock tree and global route starts at ``
 The losses moved between layouts with how well the routed repair converged, by up to 1 ns at the same margins (``g2``, ``m2``), so a higher margin does not settle the rule either (``i1``).
 The next step is in the RTL: the width's bits registered once more for the multiplier, or the product spread over two cycles.
 After the three RTL changes, the estimates, the synthesis aim and four sets of margins, the item stays open with these figures.
+
+Layer RC and overflow
+---------------------
+
+On the release layout the global-route stage's 200 worst endpoints lie on average 0.06 ns below their slack on OpenROAD's extraction of the detailed routes, the largest 0.48 ns away and none outside 0.6 ns, so the target is met (``make rc-correlation``; release 1.0: mean +0.15 ns, 17 outside).
+The factors were fitted on the release 1.0 layout and not refitted on this one.
+The placement estimate of the release layout's routes, with the factors, lost 0.07 ns at the 95th percentile (0.65 ns without them).
+
+Global routing leaves 1,950 gcell edges over capacity (release 1.0: 2,054).
+By region, from the congestion report:
+
+.. code-block:: text
+
+   region (macro rows counted from the north)         release 1.0   release 1.1
+   channel 1-2 over column 2                                  787           456
+   second vertical channel, macro row 3                       378           433
+   east column, macro row 3 and channel 2-3                    75           269
+   list channels (vertical channels, macro row 1)             266            91
+   all                                                      2,054         1,950
+
+The list channels fell with their 60% cap, and channel 1-2 over column 2 with the smaller drain and setup paths that cross it.
+The floorplan's channels were not changed otherwise; this release's cells did not need it.
+
+Release run
+-----------
+
+A fresh clone of commit ``d1a6f1f`` beside the project, ``build`` linked to an empty folder, ran ``make signoff-record`` at the default thread count (8), so a plain ``make signoff`` rebuilds this layout; it took 59 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS trace_renderer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SCAN FLUSH PASS
+   netlist smoke: BENCH PASS
+   CLOCK insertion 3.140 ns (limit 3.50) PASS
+   CLOCK skew 0.302 ns (limit 0.60) PASS
+   PORTS stripe_inputs setup 3.606 ns at m_axis_tready against formatter_clk, 3.260 ns against the block's reference PASS
+   PORT TIMING PASS
+   ROUTE global overflow on 1950 gcell edges
+   mean difference +0.064 ns, largest 0.480 ns, limit 0.6 ns, 0 outside, 0 not found after extraction
+   RC CORRELATION PASS
+   cts            200     0.290     1.839    1.40  raise to 1.84    3.97 over 49
+   grt            200     0.105     1.470    1.20  raise to 1.47    3.02 over 49
+   STAGE MARGINS FAIL
+
+The target fails, as it must while overflow and stage margins miss, and both stand in ``signoff/pending``.
+``signoff run signoff/trace_renderer.toml --release`` in the same clone then gave ``SIGNOFF PASS trace_renderer: 30 passed; not applicable: frozen, rebuilt, levels, faults`` in 33 minutes, the record check among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup, worst slack at ss (sign-off)
+     - +0.301 ns
+     - +0.586 ns
+   * - Hold, worst slack (ff)
+     - +0.120 ns
+     - +0.141 ns
+   * - ``m_axis_tready`` setup against the formatter's clock, ss
+     - 0.663 ns
+     - 3.606 ns
+   * - Stage margins, placement / clock tree / global route
+     - 0 / 0 / 0.45 ns
+     - 1.4 / 1.4 / 1.2 ns
+   * - 95th-percentile losses
+     - 1.54 / 1.48 / 0.93 ns
+     - 0.79 / 1.84 / 1.47 ns
+   * - Endpoints outside 0.6 ns after global route
+     - 17 of 200
+     - none
+   * - Global-route overflow
+     - 2,054
+     - 1,950
+   * - Synthesis aim, cells after synthesis
+     - 1.30, 37,686
+     - 1.20, 38,127
+   * - Registers
+     - 8,285
+     - 9,009
+   * - Die
+     - 2359.7 x 1479.2 um (3,490,622 um2)
+     - 2378.6 x 1488.1 um (3,539,642 um2)
+   * - Clock insertion at ss, skew (own script)
+     - 3.001 ns, 0.281 ns
+     - 3.140 ns, 0.302 ns
+   * - Power on the workload, estimate
+     - 125.3 mW
+     - 127.5 mW
+
+Not done or not checked
+-----------------------
+
+- The stage-margin rule holds for placement only. A fifth set of margins (about 1.9, 1.9 and 1.5 ns) was not tried, because every layout of this release moved by up to 1 ns with how its routed repair converged, and the cause is a multiplier operand's fan-out in stroke setup, which the RTL should take out first.
+- Which layouts the routed repair leaves clean is not explained: of the eleven layouts with all three RTL changes that reached the limits stage, three came to it with at most one pin over a limit (``g1``, ``g2``, ``t2``), and no single floorplan figure tells them apart from the others.
+- The factors of the estimates were fitted on the release 1.0 layout and checked, not refitted, on this one.
+- Run ``t2``'s one remaining pin was mended in the limits stage of the release run; ``t2`` itself was not routed again.
+- Sign-off's RTL check proved 27,370 of 27,635 compare points and compared the other 265 (bits of the engines' ``slot_c``) over 20,000 random cycles, as its note says.
+- ``make -k views-check`` on the release layout: abstract and standalone SDCs pass (0.0 ps), the timing model agrees within 6 ps except on ``rst_n`` and ``ring_rst_n`` (1.84 and 2.31 ns at ss), whose bound a Liberty model cannot carry, so the target fails as in release 1.0.
