@@ -29,10 +29,10 @@ signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # CI
-# Lock, design, bench, coverage and mutant checks, then the flow through global placement, the
-# equivalence of its netlist with the RTL, the early sign-off on the placed layout and the
-# floorplan and scan check. Each step is counted, and any failure fails the run.
-CI_STEPS := ci-bench ci-place ci-equiv ci-early ci-layout-check
+# The flow document's settings against the configuration, then lock, design, bench, coverage and
+# mutant checks, then the flow through global placement, the equivalence of its netlist with the
+# RTL, the early sign-off on the placed layout and the floorplan and scan check. Each step is counted, and any failure fails the run.
+CI_STEPS := ci-settings ci-bench ci-place ci-equiv ci-early ci-layout-check
 
 ci:
 	@passed=0; failed=0; \
@@ -42,6 +42,8 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-settings: settings-check
 
 ci-bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_bench

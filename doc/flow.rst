@@ -184,7 +184,7 @@ Placement
      - 15%
      - The side gaps and the north gap are routing space. Detailed routing failed in the side gaps once cells filled them, and the open north gap held 11% of the overflowing gcell edges
    * - ``place_setup_margin``
-     - 0.0 ns
+     - 1.4 ns
      - See Stage margins
    * - ``tie_separation``
      - 2.0 um
@@ -221,7 +221,7 @@ Clock tree
      - 3.5, 0.6 ns
      - The specification's limits, which the clock reports check
    * - ``cts_setup_margin``
-     - 0.0 ns
+     - 1.4 ns
      - See Stage margins
    * - ``hold_margin``
      - 0.15 ns
@@ -243,7 +243,7 @@ Routing
      - 0.2
      - Short met1 wires took 20 to 30% of the met1 capacity beside the rails where cells filled 75 to 87%, and 7 to 16% where they filled 28 to 53%. So the horizontal channels and the north gap keep the kit's usual 0.2 and the macro rows keep 0.45
    * - ``grt_setup_margin``
-     - 0.0 ns
+     - 1.2 ns
      - See Stage margins
    * - ``grt_slew_margin``, ``grt_cap_margin``
      - 20%, 20%

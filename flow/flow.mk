@@ -11,7 +11,7 @@ LAYOUT_COMMON  = $(LAYOUT_CONFIG) flow/session.tcl $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 
-.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation placement-estimate stage-margins layout-force
+.PHONY: grt eco views picture layout-check settings-check clock-report grt-overflow rc-correlation placement-estimate stage-margins layout-force
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place.odb
@@ -89,6 +89,10 @@ picture:
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LAYOUT)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 	@echo "picture of $(LAYOUT_PICTURE_DEF): $(LAYOUT)/$(DESIGN).png"
+
+# The settings tables of the flow document give the configuration's values.
+settings-check:
+	python3 scripts/settings_check.py --config $(LAYOUT_CONFIG) --doc doc/flow.rst
 
 layout-check: $(LAYOUT)/place.odb
 	$(LAYOUT_ENV) STAGE=place $(PNR_RUN) scripts/floorplan_check.tcl
