@@ -192,19 +192,23 @@ for {set round 1} {1} {incr round} {
   puts "LIMITS round $round: [llength $resized] of [dict size $drivers] drivers take a stronger cell"
 
   # An SRAM output cannot be resized, so its net gets a buffer, which then drives the loads.
+  # insert_buffer gives the timer's instance, and the database's is kept, so that the new
+  # buffer is legalized with the resized cells (it stayed where it was put, off the rows).
   set buffered 0
   dict for {name flag} $macro_nets {
     incr buffered
-    lappend resized [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
       -buffer_name limits_buffer -net_name limits_net]
+    lappend resized [$block findInst [get_full_name $buffer]]
   }
   puts "LIMITS round $round: $buffered SRAM output nets take a buffer"
 
   # A driver that is already its family's strongest cell drives too long a wire, such as a
   # scan hop across a macro column, so a buffer goes halfway along it, outside the macros.
   dict for {name net} $strongest {
-    lappend resized [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
       -location [net_midpoint $net] -buffer_name limits_buffer -net_name limits_net]
+    lappend resized [$block findInst [get_full_name $buffer]]
   }
   puts "LIMITS round $round: [dict size $strongest] nets of the strongest drivers take a buffer halfway"
   if {![llength $resized]} {
