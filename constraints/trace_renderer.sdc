@@ -48,11 +48,24 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 
-# SLEW LIMIT
-# The SRAMs' address and mask pins carry a 0.04 ns limit at the end of their tables, which no
-# driving cell meets. The flow reads views without it, and every net, these too, is held to the
-# 0.5 ns that the macros give their other inputs.
-set_max_transition 0.5 [current_design]
+# SLEW LIMITS
+# Each net is held to the figure that its loads need (Flow library, section Slew limits).
+# Standard-cell nets: 1.0 ns. The slow corner's Liberty holds every output to 1.5 ns (its
+# default_max_transition) and characterizes its delay tables at 0.63 and 1.77 ns, so a slew
+# above 0.63 ns is read by interpolation across one wide step. The kit has no noise view at the
+# sign-off corners and nothing here analyses crosstalk, which stretches slow transitions most, so
+# a third of the library's limit is kept in hand for it: 1.0 ns, 7.5% of the core clock's period.
+set_max_transition 1.0 [current_design]
+# Clock network: 0.5 ns as before, with the tree's own 0.2 ns at the register clock pins.
+set_max_transition -clock_path 0.5 [all_clocks]
+# Ports: 0.5 ns as before, since the neighbours' inputs are budgeted for it.
+set_max_transition 0.5 [all_inputs]
+set_max_transition 0.5 [all_outputs]
+# SRAM inputs: 0.5 ns, their Liberty's default_max_transition, which the timer applies to
+# outputs only. The flow reads views that give every input pin that figure, the address and
+# mask pins too in place of the 0.04 ns at the end of their tables, which no driving cell meets.
+# An SDC limit can't name a pin, so sign-off, which reads the kit's views, holds these pins to
+# the 1.0 ns above.
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers once the tree is built.

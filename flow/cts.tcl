@@ -54,7 +54,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source scripts/clock_report.tcl
 
-repair_design
+repair_design -slew_margin $cts_slew_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_buffers

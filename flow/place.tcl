@@ -37,7 +37,7 @@ buffer_ports -inputs -outputs
 # TIES, LIMITS AND SETUP
 repair_tie_fanout -separation $tie_separation
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 global_connect

@@ -32,7 +32,7 @@ lef = "build/tech/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit at the end of their tables, which no driving cell meets. The SDC holds every net, these too, to 0.5 ns, the limit that the macros give their other inputs."
+reason = "The SRAMs' address and mask pins carry a 0.04 ns slew limit at the end of their tables, which no driving cell meets. The flow holds them to 0.5 ns, the limit that the macros give their other inputs, through a run-time view without that figure; an SDC limit can't name a pin, so the SDC holds them to its 1.0 ns for standard-cell nets."
 
 # CROSSINGS
 [[crossing]]

@@ -22,22 +22,33 @@ def antenna_lef(text):
     return "\n".join(lines) + "\n", sum(GATE_AREA in line for line in lines)
 
 
-def loose_liberty(text):
-    # Drop the 0.04 ns limit of the address and mask buses, which no driving cell meets.
+def input_limits(text):
+    # The timer applies a library's default_max_transition to outputs only, so every input bus
+    # and pin gets it as its own limit. The address and mask buses carry 0.04 ns instead, at
+    # the end of their tables, which no driving cell meets: they take the default too.
+    default = re.search(r"default_max_transition\s*:\s*([0-9.]+)", text)
+    if not default:
+        raise SystemExit("no default_max_transition")
+    limit = f"max_transition : {default.group(1)};"
     out = []
-    bus = None
-    dropped = 0
+    replaced = 0
+    added = 0
+    group = None
     for line in text.splitlines():
-        opened = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        opened = re.match(r"\s*(bus|pin)\s*\(\s*([\w\[\]:]+)\s*\)", line)
         if opened:
-            bus = opened.group(1)
-        elif re.match(r"\s*pin\s*\(", line):
-            bus = None
-        if bus and re.match(r"(addr|wmask)\d", bus) and re.match(r"\s*max_transition\s*:", line):
-            dropped += 1
+            group = opened.group(2) if opened.group(1) == "bus" or "[" not in opened.group(2) else None
+        if group and re.match(r"(addr|wmask)\d", group) and re.match(r"\s*max_transition\s*:", line):
+            out.append(re.sub(r"max_transition\s*:.*", limit, line))
+            replaced += 1
             continue
         out.append(line)
-    return "\n".join(out) + "\n", dropped
+        if group and re.match(r"\s*direction\s*:\s*input", line):
+            indent = re.match(r"\s*", line).group(0)
+            if not re.match(r"(addr|wmask)\d", group):
+                out.append(f"{indent}{limit}")
+                added += 1
+    return "\n".join(out) + "\n", replaced, added
 
 
 def main():
@@ -58,9 +69,10 @@ def main():
         (out / "lef" / f"{macro}.lef").write_text(text)
 
         for source in sorted((kit / "lib").glob(f"{macro}_*.lib")):
-            text, dropped = loose_liberty(source.read_text())
-            if dropped == 0:
-                raise SystemExit(f"{source.name}: no address or mask limit found")
+            text, replaced, added = input_limits(source.read_text())
+            if replaced == 0 or added == 0:
+                raise SystemExit(f"{source.name}: {replaced} address or mask limits replaced, "
+                                 f"{added} input limits added")
             (out / "lib" / source.name).write_text(text)
 
 

@@ -134,6 +134,11 @@ set side_gap_density 15             ;# the side gaps and the north gap are routi
 # placement and the clock tree lost 0.8 to 2.3 ns at the 95th percentile by sign-off's
 # extraction, most of it to the routed block's slew repeaters (run record "Release 1.1").
 set place_setup_margin 1.4
+# Slews before routing are held to half their limit. On the first layout with the 1.0 ns limit,
+# repair to 80% of it before detailed routing left 506 pins over the limit on extracted wires,
+# up to 2.0 ns on nets of 700 to 2,400 um (run x1 of release 1.2), where the estimates of
+# release 1.1, repaired to 40% below 0.5 ns, had ended 0.54 ns at the median.
+set place_slew_margin 50
 set tie_separation 2.0
 
 # CLOCK TREE
@@ -166,6 +171,7 @@ set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
 set cts_setup_margin 1.4
+set cts_slew_margin 50
 # Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
 # too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
 # slack after global route.
@@ -193,11 +199,7 @@ set channel_met1_adjustment 0.2
 set route_estimate_cap_factor 0.9
 set route_estimate_res_factor 0.9
 set grt_setup_margin 1.2
-# Extraction still finds about 880 slews over the limit (median 0.54 ns, 90% under 0.63 ns).
-# Keeping 40% in hand here took 13,900 buffers for 17,600 nets, and 30% took global routing to
-# over 20,000 overflowing gcell edges, so these are left to the ECO stage, which repairs on
-# extracted wires.
-set grt_slew_margin 20              ;# percent kept for the wires that extraction adds
+set grt_slew_margin 50              ;# percent kept for the wires that extraction adds
 set grt_cap_margin 20
 set antenna_ratio_margin 30
 set antenna_iterations 5
