@@ -27,6 +27,10 @@ read_sdc -read_dir /opt/signoff constraints/trace_renderer.sdc
 # without setup repair there, with 722 cells fewer than at 1.30. At 1.15 the final setup slack
 # fell from 0.96 to 0.31 ns (Flow library, section Synthesis aim).
 set_timing_derate -late 1.20
+# Slews are aimed at half the constraints' 1.0 ns, as placement and global route repair them.
+# At the full limit synthesis left 1,300 cells fewer, the core that is sized from them came out
+# smaller, and the layout's own repair then added them back into it.
+set_max_transition 0.5 [current_design]
 
 # CLOCK GATES
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
