@@ -11,7 +11,8 @@ LAYOUT_COMMON  = $(LAYOUT_CONFIG) flow/session.tcl $(LAYOUT_TECH) $(LAYOUT_SDC)
 LAYOUT_ENV     = DESIGN_CONFIG=$(LAYOUT_CONFIG) LAYOUT_DIR=$(LAYOUT) TECH_DIR=$(TECH) NETLIST=$(NETLIST) \
                  SDC_FILES="$(LAYOUT_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
 
-.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation placement-estimate stage-margins layout-force
+.PHONY: grt eco views picture layout-check clock-report grt-overflow rc-correlation placement-estimate mended-nets stage-margins \
+    layout-force
 
 floorplan: $(LAYOUT)/floorplan.odb
 place: $(LAYOUT)/place.odb
@@ -153,6 +154,24 @@ placement-estimate: $(LAYOUT)/drt_nets.tsv $(LAYOUT)/drt_estimate_plain.tsv $(LA
 	@echo "endpoints, placement estimate with the factors $(ESTIMATE_FACTORS):"
 	python3 scripts/rc_correlation.py --estimate $(LAYOUT)/drt_estimate_flow.tsv --extracted $(LAYOUT)/drt_extracted_slack.tsv \
 	    | tail -2
+
+# NETS MENDED AFTER ROUTING
+# Nets over their slew limit on the extraction of the detailed routes and how the routed repair
+# mended each, then the nets that the limits stage mended, with their lengths, congestion and
+# region. The saved stages are read as they are, with no rule to rebuild them, so that the
+# report runs on a copied layout folder.
+MENDED_TABLES = $(LAYOUT)/mended_nets
+
+mended-nets: private THREADS := 4
+mended-nets:
+	@mkdir -p $(MENDED_TABLES)
+	for stage in drt eco limits; do \
+	  TECH_DIR=$(TECH) LAYOUT_DIR=$(LAYOUT) TABLE_DIR=$(MENDED_TABLES) SDC_FILES="$(LAYOUT_SDC)" STAGE=$$stage \
+	      $(PNR_RUN) scripts/mended_nets.tcl > $(MENDED_TABLES)/$$stage.log 2>&1 \
+	      || { tail -20 $(MENDED_TABLES)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/mended_nets.py --layout $(LAYOUT) --tables $(MENDED_TABLES) \
+	    --out $(LAYOUT)/mended_nets.tsv --summary $(LAYOUT)/mended_nets.txt
 
 stage-margins: $(LAYOUT)/final_extracted_slack.tsv
 	python3 scripts/stage_margins.py --config $(LAYOUT_CONFIG) --extracted $< \
