@@ -20,7 +20,8 @@ include flow/reports.mk
 signoff: views
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan_flush sim-xcheck-netlist clock-signoff port-timing grt-overflow rc-correlation stage-margins \
+	$(MAKE) -k scan_flush sim-xcheck-netlist clock-signoff port-timing sram-slew grt-overflow rc-correlation \
+	    stage-margins \
 	    || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 REPORT_RUN      = openroad -no_init -no_splash -exit -threads $(REPORT_THREADS)
 REPORT_ENV      = DESIGN_CONFIG=$(LAYOUT_CONFIG) TECH_DIR=$(TECH) SDC_FILES="$(LAYOUT_SDC)" DEF_FILE=$(LAYOUT)/final.def
 
-.PHONY: spef port-timing clock-signoff
+.PHONY: spef port-timing clock-signoff sram-slew
 
 # The final stage writes its DEF beside its database.
 $(LAYOUT)/final.def: $(LAYOUT)/final.odb ;
@@ -68,3 +68,16 @@ clock-signoff: $(CLOCK_REPORTS)
 	  grep -q "^CLOCK REPORT PASS" $$report || status=1; \
 	done; \
 	exit $$status
+
+# SRAM INPUT SLEW ON THE SIGN-OFF PARASITICS
+# The macros' own 0.5 ns at every SRAM input, at the slow corner, where slews are longest.
+$(LAYOUT)/sram_slew_ss_100C_1v60.rpt: $(LAYOUT)/final.def $(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef scripts/sram_input_slew.tcl \
+    $(LAYOUT_SDC)
+	$(REPORT_ENV) CORNER=ss_100C_1v60 SPEF_FILE=$(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef REPORT_FILE=$@.partial \
+	    $(REPORT_RUN) scripts/sram_input_slew.tcl > $(@:.rpt=.log) 2>&1 || true
+	@grep -q "^SRAM INPUTS \(PASS\|FAIL\)$$" $@.partial || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.partial $@
+
+sram-slew: $(LAYOUT)/sram_slew_ss_100C_1v60.rpt
+	@grep -h "^SRAM" $<
+	@grep -q "^SRAM INPUTS PASS" $<

@@ -380,8 +380,8 @@ def main():
 
     slews = [row["worst_slew_ns"] for row in mended]
     if slews:
-        limit = min(row["limit_ns"] for row in mended)
-        out.append(f"Worst slew of the drt nets over the limit ({limit:.2f} ns): median {statistics.median(slews):.3f} ns, "
+        limits = " and ".join(f"{limit:.2f}" for limit in sorted({row["limit_ns"] for row in mended}))
+        out.append(f"Worst slew of the drt nets over their limit ({limits} ns): median {statistics.median(slews):.3f} ns, "
                    f"90th percentile {percentile(slews, 0.9):.3f} ns")
         out.append("  " + ", ".join(f"over {step:.2f} ns {sum(1 for slew in slews if slew > step)}" for step in SLEW_STEPS))
         out.append("")
