@@ -53,14 +53,16 @@ set east_gap 20.0                   ;# port 1 address of column 3, stripe pins
 # and the write side of coverage buffer 1. Its own cells are few, so it stays narrow. At 55 um
 # it used 35 to 50% of its tracks, while channels 1-2 and 2-3 over column 2, which every wire
 # between the two vertical channels crosses, were about 22 tracks short on each global-route
-# edge. Two global-route tiles (13.8 um) of its height went to those channels, one each.
-set south_channel 41.1
+# edge. Two global-route tiles (13.8 um) of its height went to those channels, one each, and
+# in release 1.2 a third went to channel 1-2, whose horizontal edges over column 2 held 28% of
+# the overflow while the south channel had none (runs x2 and y1 of release 1.2).
+set south_channel 34.2
 
 # Channels 1-2 and 2-3 share the height that is left. Channel 1-2 holds fetch, setup,
 # sorter and dispatch with the port-0 pins of all three list macros and the write side of
 # buffer 0, channel 2-3 the engines, bank pipelines, drain and registers with the read
-# ports of all four coverage macros, so they get equal shares.
-set channel_12_share 0.5
+# ports of all four coverage macros. Channel 1-2 takes the extra tile: 94.06 and 87.16 um.
+set channel_12_share 0.527
 
 # The two vertical channels share the width left by the columns and the side gaps equally.
 set min_sram_channel 60.0           ;# below this the channels between SRAMs overflowed
@@ -130,10 +132,10 @@ set south_channel_density 20
 set list_channel_density 60         ;# vertical channels between the list macros
 set side_gap_density 15             ;# the side gaps and the north gap are routing space
 # Setup margins (Flow library, section Stage margins): each stage repairs setup to its own
-# margin on its own estimates. On the layouts of release 1.1 the 200 worst endpoints of
-# placement and the clock tree lost 0.8 to 2.3 ns at the 95th percentile by sign-off's
-# extraction, most of it to the routed block's slew repeaters (run record "Release 1.1").
-set place_setup_margin 1.4
+# margin on its own estimates. Four layouts of release 1.2 built at 1.4, 1.4 and 1.2 ns lost up
+# to 1.14, 1.07 and 0.53 ns at the 95th percentile of their 200 worst endpoints by sign-off's
+# extraction, and the margins are those figures rounded up to the next 0.1 ns.
+set place_setup_margin 1.2
 # Slews before routing are held to half their limit. On the first layout with the 1.0 ns limit,
 # repair to 80% of it before detailed routing left 506 pins over the limit on extracted wires,
 # up to 2.0 ns on nets of 700 to 2,400 um (run x1 of release 1.2), where the estimates of
@@ -170,7 +172,7 @@ set clock_cluster_diameter 150
 set clock_estimate_factor 2.0
 set clock_insertion_limit 3.5
 set clock_skew_limit 0.6
-set cts_setup_margin 1.4
+set cts_setup_margin 1.1
 set cts_slew_margin 50
 # Hold is repaired at both corners with scan_en free, so shift and scan-data paths are padded
 # too. The margin covers the fast corner's extracted wires, which took up to 0.06 ns of hold
@@ -198,7 +200,7 @@ set channel_met1_adjustment 0.2
 # section Global-route estimates).
 set route_estimate_cap_factor 0.9
 set route_estimate_res_factor 0.9
-set grt_setup_margin 1.2
+set grt_setup_margin 0.6
 set grt_slew_margin 50              ;# percent kept for the wires that extraction adds
 set grt_cap_margin 20
 set antenna_ratio_margin 30
