@@ -129,11 +129,11 @@ Floorplan
      - 17.5, 20.0, 20.0 um
      - Every face of the SRAMs has pins, so no outer macro sits flush. Each gap holds at least six rows, which get taps, tie cells and the routes to the outer face
    * - ``south_channel``
-     - 41.1 um
-     - Carries the clock spine, the south pins and the write side of coverage buffer 1. At 55 um it used 35 to 50% of its tracks while the channels over column 2 were about 22 tracks short on each global-route edge, so two global-route tiles of its height went to them
+     - 34.2 um
+     - Carries the clock spine, the south pins and the write side of coverage buffer 1. At 55 um it used 35 to 50% of its tracks while the channels over column 2 were about 22 tracks short on each global-route edge, so two global-route tiles of its height went to them. A third went to channel 1-2 in release 1.2 (section Overflow)
    * - ``channel_12_share``
-     - 0.5
-     - Both horizontal channels hold a comparable share of the logic and the port pins of three or four macros
+     - 0.527
+     - Channel 1-2 gets the south channel's third tile, 94.06 um against 87.16 um for channel 2-3, because its horizontal edges over column 2 held 28% of the overflow
    * - ``min_sram_channel``
      - 60 um
      - Narrower channels between SRAMs overflowed
@@ -184,8 +184,11 @@ Placement
      - 15%
      - The side gaps and the north gap are routing space. Detailed routing failed in the side gaps once cells filled them, and the open north gap held 11% of the overflowing gcell edges
    * - ``place_setup_margin``
-     - 1.4 ns
+     - 1.2 ns
      - See Stage margins
+   * - ``place_slew_margin``
+     - 50%
+     - See Slew limits
    * - ``tie_separation``
      - 2.0 um
      -
@@ -221,8 +224,11 @@ Clock tree
      - 3.5, 0.6 ns
      - The specification's limits, which the clock reports check
    * - ``cts_setup_margin``
-     - 1.4 ns
+     - 1.1 ns
      - See Stage margins
+   * - ``cts_slew_margin``
+     - 50%
+     - See Slew limits
    * - ``hold_margin``
      - 0.15 ns
      - Covers the fast corner's extracted wires, which took up to 0.06 ns of hold slack after global route. Hold is repaired with ``scan_en`` free, so shift paths are padded too
@@ -243,11 +249,11 @@ Routing
      - 0.2
      - Short met1 wires took 20 to 30% of the met1 capacity beside the rails where cells filled 75 to 87%, and 7 to 16% where they filled 28 to 53%. So the horizontal channels and the north gap keep the kit's usual 0.2 and the macro rows keep 0.45
    * - ``grt_setup_margin``
-     - 1.2 ns
+     - 0.6 ns
      - See Stage margins
    * - ``grt_slew_margin``, ``grt_cap_margin``
-     - 20%, 20%
-     - Keeping 40% in hand took 13,900 buffers for 17,600 nets, so the rest is left to the ECO and limits stages
+     - 50%, 20%
+     - See Slew limits. The load margin keeps room for the wires that extraction adds
    * - ``antenna_ratio_margin``, ``antenna_iterations``
      - 30%, 5
      -
@@ -255,8 +261,8 @@ Routing
      - 64, 3
      -
 
-Global overflow is recorded and does not stop the flow.
-About 2,600 gcell edges stay over capacity at the specified starting utilization, and every layout so far has routed in detail without a violation.
+Global overflow is recorded and does not stop the flow (section Overflow).
+Every layout so far has routed in detail without a violation.
 
 ECO and limits
 ~~~~~~~~~~~~~~
@@ -280,10 +286,13 @@ ECO and limits
      - 3%, 3%, 6
      - The repair reads OpenROAD's extraction, which sign-off reads, so little is kept in hand. The router's own extraction read up to 18% less wire capacitance on the nets that sign-off then found over their limits. One layout was still converging after three rounds (69, 24, 8 and 4 pins)
 
-The router's repair of the routed block (``tools/pnr_hooks.tcl``) takes up to twelve rounds, each of which it takes back when it costs more than it mends. On the release 1.1 layout it stopped after its seventh round, which it took back, with one slew over the limit on its own extraction, and the limits stage mended the rest.
+The router's repair of the routed block (``tools/pnr_hooks.tcl``) takes up to twelve rounds, each of which it takes back when it costs more than it mends.
+On the release 1.2 layout its first round found 10 pins at or over a limit, mended them with 20 repeaters, and was kept with none left, so the limits stage found nothing to mend.
+On release 1.1 it had stopped after its seventh round, which it took back, with one slew over the limit on its own extraction.
 The limits stage resizes the driver of each net over a limit, buffers an SRAM output next to the macro, and buffers the net of a driver already at its family's strongest cell halfway along it, moved out of any macro under that point.
 The last case is a scan hop across a macro column: on the release 1.1 layout one ran 712 um from a ``buf_16``.
 A round whose detailed routing stops, for instance on a resized cell without pin access, ends the stage, and the stage always keeps its best round.
+A buffer that a round inserts is legalized with the resized cells; until release 1.2 it stayed where it was put, off the rows, and one such buffer left 7 off-grid violations (run x1).
 
 Technology set-up
 -----------------
@@ -384,7 +393,7 @@ The kit gives each SRAM one LEF and one Liberty view, at the typical corner (``T
 The flow, synthesis and sign-off read run-time copies in ``build/tech``:
 
 - The LEF copy gives every input pin a gate area (``ANTENNAGATEAREA 0.06``), so that antenna repair protects the nets into the SRAMs. The script stops unless every input pin gets one.
-- The Liberty copy drops the ``max_transition`` of the address and mask buses (``addr*``, ``wmask*``), 0.04 ns at the end of their tables, which no driving cell meets. The constraints hold every net, these included, to 0.5 ns, the limit that the macros give their other inputs. The script stops when it finds no such limit to drop.
+- The Liberty copy gives every input pin the library's ``default_max_transition`` (0.5 ns) as its own ``max_transition``, since the timer applies the default to outputs only. The address and mask buses (``addr*``, ``wmask*``) take it in place of their 0.04 ns, which lies at the end of their tables and which no driving cell meets. The script stops unless it replaces the bus limits and adds the others (section Slew limits).
 
 Every corner reads the typical view, and the constraints derate the SRAMs by 10% each way.
 Figures that rest on it are estimates.
@@ -585,6 +594,97 @@ On the release layout, the global-route estimates of the 200 worst setup endpoin
 Seventeen lie more than 0.6 ns away, all pessimistic, the largest 0.96 ns at ``u_setup.s1_square_y[18]``, where a global route detours round the crowded channel 1-2 and the detailed route does not (``make rc-correlation``).
 Before the capacitance factors carried the difference to OpenROAD's extraction, a layout repaired on global routes read 0.06 ns optimistic on average, with six outliers, all on the scan enable's tree.
 
+Slew limits
+-----------
+
+The constraints hold each net to the figure that its loads need (``constraints/trace_renderer.sdc``, section SLEW LIMITS).
+Release 1.1 held every net to the SRAM inputs' 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Limit
+     - Reason
+   * - Standard-cell nets
+     - 1.0 ns
+     - The slow corner's Liberty holds every output to 1.5 ns (``default_max_transition``) and characterizes its delay tables at 0.63 and 1.77 ns, so a slew above 0.63 ns is read across one wide step. The kit has no noise view at the sign-off corners and nothing here analyses crosstalk, so a third of the library's limit is kept in hand. 1.0 ns is 7.5% of the clock period
+   * - SRAM inputs
+     - 0.5 ns
+     - The macros' ``default_max_transition``, which the run-time views give every input pin (section SRAM views)
+   * - Clock network
+     - 0.5 ns
+     - As before. The tree holds the register clock pins to 0.2 ns (``clock_sink_slew``)
+   * - Ports
+     - 0.5 ns
+     - As before, the figure that the neighbours' budgets assume
+
+The limit alone did not do it, because the estimates before routing read the slews of long nets low.
+With the 1.0 ns limit repaired in full at placement and the clock tree and to 80% at global route (run x1), 506 pins were over 1.0 ns after detailed routing, up to 2.0 ns, on nets of 700 to 2,400 um driven by ``buf_4`` to ``buf_16``.
+On release 1.1, repaired to 0.4 ns at global route, the nets over their limit after routing had ended at 0.55 ns at the median.
+So placement, the clock tree and global route repair to half the limit (``place_slew_margin``, ``cts_slew_margin`` and ``grt_slew_margin`` of 50%), and synthesis aims at 0.5 ns (``tools/synth.tcl``).
+Before routing, standard-cell nets are held to 0.5 ns as in release 1.1, and SRAM inputs and ports to 0.25 ns.
+After routing, a net's slew must now double its estimate before the routed repair has to mend it.
+
+``make mended-nets`` lists the nets over their limit on OpenROAD's extraction of the detailed routes, how the routed repair and the limits stage mended each, and their lengths and overflowing gcells (``scripts/mended_nets.tcl``, ``scripts/mended_nets.py``).
+The first measurement was on the release 1.1 layout, and the run record of release 1.2 gives the table.
+The stage figures come from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - x1
+     - x2
+     - Release 1.2 (y2)
+   * - Slews found before routing: placement, clock tree, global route
+     - 659, 42, 160
+     - 463, 15, 61
+     - 1,820, 244, 454
+     - 1,714, 255, 501
+   * - Buffers added for them
+     - 789, 116, 211
+     - 602, 43, 64
+     - 1,287, 136, 333
+     - 1,187, 135, 309
+   * - Global-route overflow (gcell edges)
+     - 1,950
+     - 4,194
+     - 2,172
+     - 1,533
+   * - Nets over their limit after detailed routing
+     - 154 (329 pins)
+     - 506 pins
+     - 29 (82 pins)
+     - 2 (3 pins)
+   * - Routed repair: slews found, repeaters
+     - 313, 365
+     - 327, 277
+     - 39, 51
+     - 12, 20
+   * - Pins over a limit at the limits stage's first round
+     - 1
+     - 14
+     - 2
+     - 0
+   * - 95th-percentile losses: placement, clock tree, global route (ns)
+     - 0.79, 1.84, 1.47
+     - not reached
+     - 0.84, 0.84, 0.24
+     - 0.32, 0.60, 0.19
+
+Run x1 also synthesized at 1.0 ns, which left 1,337 cells fewer and a smaller core, so synthesis now aims at the layout's 0.5 ns and the release 1.1 netlist comes out unchanged.
+Runs x2 and y2 differ in floorplan and margins (section Overflow).
+Placement now finds 1,055 more slews over its target than release 1.1, at the same 0.5 ns for standard-cell nets.
+The 529 SRAM inputs and 192 ports, whose target before routing fell to 0.25 ns, can account for at most 721 of them, and the rest was not traced.
+
+Sign-off's electrical check applies the Liberty's and the constraints' limits, the tighter of the two.
+Its ``[[timing.macro_pin]]`` entry holds the 196 SRAM address and mask pins to the constraints' limit in place of their own 0.04 ns, as its note says.
+A limit in the constraints can name the design, ports and clocks but no pin, so sign-off holds every SRAM input to 1.0 ns.
+``make sram-slew`` checks them against 0.5 ns on the hand-off parasitics at the slow corner (``scripts/sram_input_slew.tcl``).
+Sign-off reported ``0 pins over; worst u_cov_1.u_macro/addr1[5] 0.4731 ns (at most 0.5)`` at ss on release 1.1, and the run record of release 1.2 gives its new line.
+
 Stage margins
 -------------
 
@@ -601,8 +701,13 @@ The data part is the change of the arrival from the first pin to the endpoint, w
 The two add up to the loss, and the report lists them for the 20 worst losses of each stage.
 
 Each stage repairs setup to its margin on its own estimates: placement and the clock tree on placement estimates priced as extracted (section Placement estimates), global route on its global routes.
-The margins are 1.4, 1.4 and 1.2 ns.
-With the release 1.1 netlist (synthesis aimed at 1.20) placement met its margin with four endpoints repaired, the clock tree with nine and global route with two, and global-route overflow fell to 1,950 gcell edges.
+On release 1.1 the clock tree and global route lost 1.84 and 1.47 ns at the 95th percentile, against margins of 1.4 and 1.2 ns.
+Those losses came with the routed repair, which mended 154 nets after detailed routing and added 365 repeaters, and the repeaters had no place in any estimate before routing.
+With the slew limits of section Slew limits the routed repair mends a few nets, and the losses are what the estimates miss of the wires themselves.
+
+We derive the margins from the layouts of release 1.2.
+Four layouts built at 1.4, 1.4 and 1.2 ns (runs x2 and y1, and the cores of runs i1 and q1 of release 1.1, which converged badly then) lost up to 1.14, 1.07 and 0.53 ns at the 95th percentile, so the margins are those figures rounded up to the next 0.1 ns: 1.2, 1.1 and 0.6 ns.
+The layout built with them holds the rule at every stage:
 
 .. list-table::
    :header-rows: 1
@@ -614,37 +719,70 @@ With the release 1.1 netlist (synthesis aimed at 1.20) placement met its margin 
      - Clock part, 20 worst (ns)
      - Data part, 20 worst (ns)
    * - Placement
-     - 1.4
-     - 0.79
-     - -0.18
-     - 0.21
-     - 0.81
-   * - Clock tree
-     - 1.4
-     - 1.84
-     - 0.29
-     - -0.07
-     - 1.87
-   * - Global route
      - 1.2
-     - 1.47
-     - 0.11
-     - -0.01
-     - 1.48
+     - 0.32
+     - -0.31
+     - 0.10
+     - 0.29
+   * - Clock tree
+     - 1.1
+     - 0.60
+     - 0.16
+     - 0.06
+     - 0.59
+   * - Global route
+     - 0.6
+     - 0.19
+     - -0.07
+     - -0.17
+     - 0.38
 
-The figures are those of the release 1.1 layout; the clock and data parts are the means over each stage's 20 worst losses.
-Placement's margin holds its rule, and the clock tree's and global route's do not.
-Their largest losses all start at ``u_setup.s8_width``, whose bits feed the product ``W * L`` of stroke setup's slot 8: after global route the routed block's repair puts slew repeaters on those nets, and the paths gain 14 to 20 pins and 1.5 to 2 ns.
-No estimate before detailed routing foresees those repeaters, and a margin that covers them has to be taken on every path.
-Raising the margins did not end the misses on earlier layouts of this release (run record "Release 1.1"): at 1.6, 1.5 and 0.95 ns the clock tree lost 1.67 ns, and at 1.45, 1.4 and 1.2 ns placement and the clock tree lost 2.27 and 2.17 ns, where the routed repair converged less well.
-The next step is in the RTL: the width's bits registered once more for the multiplier, or the product spread over two cycles, so that the repeaters are not needed.
-The margins of 1.4, 1.4 and 1.2 ns are the defaults that a next block starts from, with the stage-margin item still open in this one.
+The figures are those of run y2, the layout of release 1.2; the clock and data parts are the means over each stage's 20 worst losses.
+Its largest losses at every stage are the stripe outputs from ``u_drain.buffer_rd_ptr``, the select of the drain's output buffer (0.78, 0.94 and 0.49 ns for ``m_axis_tdata[63]``).
+The paths from ``u_setup.s8_width`` into the product ``W * L``, which led the losses of release 1.1, now lose 0.83 ns at most, at the clock tree, so the stroke setup RTL stays as it is.
+No stage had to repair setup, since every endpoint met its stage's margin on the stage's own estimate.
+The margins of 1.2, 1.1 and 0.6 ns are the defaults that a next block starts from, and its own layouts then set its margins by the same rule.
 
+Overflow
+--------
+
+Global routing leaves overflowing gcell edges at the specified starting utilization, and detailed routing has always ended clean from them.
+``scripts/congestion_regions.py`` counts them by region of the macro floorplan from the router's congestion report, with the macro rows counted from the north.
+On release 1.1 the nets that needed mending after routing were routed 1.40 times their half-perimeter at the median, against 1.06 for all nets, and 89% of them used an overflowing edge, against 26% of all nets, so the overflow is where the slews came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.1
+     - x2
+     - Release 1.2 (y2)
+   * - Channel 1-2 over column 2, horizontal edges
+     - 553
+     - 605
+     - 549
+   * - Second vertical channel of macro row 3, vertical edges
+     - 494
+     - 398
+     - 353
+   * - Elsewhere
+     - 903
+     - 1,169
+     - 631
+   * - All
+     - 1,950
+     - 2,172
+     - 1,533
+
+Both hot spots are wires passing through, not cells: in channel 1-2 over column 2 nearly every overflowing edge is horizontal, the east-west traffic between the two vertical channels, which has only met1 and met3 across the channel.
+The south channel had no overflow, so one more global-route tile of its height went to channel 1-2 (``south_channel`` 34.2 um, ``channel_12_share`` 0.527).
+That took the total from 2,172 to 1,708 (run y1), and to 1,533 with the margins of release 1.2, though channel 1-2 over column 2 fell only from 605 to 549.
+The vertical edges in the second vertical channel of row 3 carry the wires from channel 2-3 to the south channel and to the two macro faces beside them (port 1 of ``u_cov_2``, port 0 of ``u_cov_3``), and that channel was left as it is.
 
 A next block
 ------------
 
-A next block reuses ``flow/``, ``flow/setup/``, ``tools/`` and the stage scripts in ``scripts/`` (``endpoint_slack.tcl``, ``clock_report.tcl``, ``extract_rc.tcl``, ``extracted_slack.tcl``, ``estimated_slack.tcl``, ``routed_estimate.tcl``, ``net_detour.tcl``, ``net_detour.py``, ``stage_margins.py``, ``rc_correlation.py``) as they are.
+A next block reuses ``flow/``, ``flow/setup/``, ``tools/`` and the stage scripts in ``scripts/`` (``endpoint_slack.tcl``, ``clock_report.tcl``, ``extract_rc.tcl``, ``extracted_slack.tcl``, ``estimated_slack.tcl``, ``routed_estimate.tcl``, ``net_detour.tcl``, ``net_detour.py``, ``stage_margins.py``, ``rc_correlation.py``, ``mended_nets.tcl``, ``mended_nets.py``, ``congestion_regions.py``, ``sram_input_slew.tcl``, ``settings_check.py``) as they are.
 It writes its own folder ``flow/<block>/``, its ``design.json``, its constraints in ``constraints/`` and its ``signoff/`` files, and sets ``DESIGN`` in the Makefile, which names the folder.
 
 .. list-table::
@@ -679,7 +817,9 @@ The trace renderer's ``macros.tcl`` sets ``channel_12_low``, ``channel_12_high``
 The scan chains (``scan_chains``, each clock with its chain numbers), the scan enable port (``scan_enable_port``) and the macros that take the met5 straps in their rings (``macro_grid_cells``) are settings of the block, and the set-up takes its SRAM views from the macro list in ``design.json``.
 Some parts still hold this block's choices, and a block that differs must change them:
 
-- ``flow/setup/sram_views.py`` stops on a macro whose Liberty has no address or mask limit to drop.
+- ``flow/setup/sram_views.py`` stops on a macro whose Liberty has no address or mask limit to replace.
+- ``scripts/mended_nets.py`` ends with a table of this block's ``u_setup.s8_width`` nets, which another block replaces or drops.
+- ``scripts/congestion_regions.py`` names regions by macro rows and columns, so it assumes macros in a grid.
 - ``flow/pdn.tcl`` fits the met4 pitch to the gaps beside the outermost macros, so it assumes macros.
 - ``scripts/floorplan_check.tcl`` checks the stream pins by name and four channel crossings, and ``scripts/port_neighbours.tcl`` times this block's stream ports. Both are the block's own checks.
 
