@@ -5,7 +5,7 @@ REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 REPORT_RUN      = openroad -no_init -no_splash -exit -threads $(REPORT_THREADS)
 REPORT_ENV      = DESIGN_CONFIG=$(LAYOUT_CONFIG) TECH_DIR=$(TECH) SDC_FILES="$(LAYOUT_SDC)" DEF_FILE=$(LAYOUT)/final.def
 
-.PHONY: spef port-timing clock-signoff sram-slew
+.PHONY: spef port-timing clock-signoff sram-slew port-nets
 
 # The final stage writes its DEF beside its database.
 $(LAYOUT)/final.def: $(LAYOUT)/final.odb ;
@@ -81,3 +81,17 @@ $(LAYOUT)/sram_slew_ss_100C_1v60.rpt: $(LAYOUT)/final.def $(LAYOUT)/$(DESIGN)_ss
 sram-slew: $(LAYOUT)/sram_slew_ss_100C_1v60.rpt
 	@grep -h "^SRAM" $<
 	@grep -q "^SRAM INPUTS PASS" $<
+
+# PORT NETS ON THE SIGN-OFF PARASITICS
+# Slowest edge and load of each port's net at the slow corner, for the integration notes. A
+# report without a verdict: sign-off's electrical check holds the ports to the constraints'
+# limits. The target fails if the report is missing its closing line.
+$(LAYOUT)/port_nets_ss_100C_1v60.rpt: $(LAYOUT)/final.def $(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef scripts/port_nets.tcl \
+    $(LAYOUT_SDC)
+	$(REPORT_ENV) CORNER=ss_100C_1v60 SPEF_FILE=$(LAYOUT)/$(DESIGN)_ss_100C_1v60.spef REPORT_FILE=$@.partial \
+	    TABLE_FILE=$(@:.rpt=.tsv) $(REPORT_RUN) scripts/port_nets.tcl > $(@:.rpt=.log) 2>&1 || true
+	@grep -q "^PORT NETS DONE$$" $@.partial || { tail -20 $(@:.rpt=.log); exit 1; }
+	mv $@.partial $@
+
+port-nets: $(LAYOUT)/port_nets_ss_100C_1v60.rpt
+	@grep -h "^PORT NETS" $<
