@@ -777,6 +777,8 @@ On release 1.1 the nets that needed mending after routing were routed 1.40 times
 Both hot spots are wires passing through, not cells: in channel 1-2 over column 2 nearly every overflowing edge is horizontal, the east-west traffic between the two vertical channels, which has only met1 and met3 across the channel.
 The south channel had no overflow, so one more global-route tile of its height went to channel 1-2 (``south_channel`` 34.2 um, ``channel_12_share`` 0.527).
 That took the total from 2,172 to 1,708 (run y1), and to 1,533 with the margins of release 1.2, though channel 1-2 over column 2 fell only from 605 to 549.
+The cores of runs i1 and q1 of release 1.1 fell from 2,722 and 3,051 to 1,830 and 1,689 with the change and the new margins.
+Release 1.0 had tried the same change when the flow still repaired on global routes from placement on, and did not keep it, because the overflow moved to other channels (run record "Congestion in the horizontal channels", third pass).
 The vertical edges in the second vertical channel of row 3 carry the wires from channel 2-3 to the south channel and to the two macro faces beside them (port 1 of ``u_cov_2``, port 0 of ``u_cov_3``), and that channel was left as it is.
 
 A next block

@@ -5,7 +5,7 @@ The trace renderer is handed over as a flat hard block on sky130hd, with its lay
 It takes segments from host fetch on its west edge and sends stripes to the formatter from its east edge, both on 64-bit AXI4-Stream at 75 MHz, and is configured over a byte-wide register ring at 10 MHz.
 What the ports carry is specified in the interface description, and these notes give what the chip needs to place, feed, clock, test and time the block.
 
-Figures come from the release layout of commit ``d1a6f1f``, built from a fresh clone, from its sign-off run and from the project's own reports on that layout.
+Figures come from the release 1.2 layout of commit ``f9ad429``, built from a fresh clone by ``make signoff-record``, from that sign-off run and from the project's own reports on that layout (run record "Release 1.2", section Release run).
 Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline and pins
@@ -69,14 +69,14 @@ The formatter sits across the die, and the stripe stream's budget outside the bl
 Clocks
 ------
 
-``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 40 taps.
-Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 59 copies in all.
+``clk`` drives a tree built inside the block, from a root buffer at the pin along the south channel and up both inner vertical channels to 38 taps.
+Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 66 copies in all.
 Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
 ``ring_clk`` is asynchronous to ``clk`` and has its own small tree, which only the ring ports and the handshake's synchronizers use.
 
 ``make clock-signoff`` measures the core clock on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
 Its figures are the late arrivals of the rising edge, derates included, at all 8,869 sinks (8,851 register clock pins and the 18 SRAM clock pins).
-The 68 clock gates, copies included, are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
+The 75 clock gates, copies included, are left out of the skew, because each gate's clock pin lies inside the tree, ahead of the gate's own tree.
 
 .. list-table:: Core clock at every sink
    :header-rows: 1
@@ -87,20 +87,20 @@ The 68 clock gates, copies included, are left out of the skew, because each gate
      - Latest (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 2.838
-     - 2.986
-     - 3.140
-     - 0.302
+     - 2.779
+     - 2.909
+     - 3.034
+     - 0.255
    * - tt_025C_1v80
-     - 1.594
-     - 1.683
-     - 1.764
-     - 0.169
+     - 1.543
+     - 1.647
+     - 1.716
+     - 0.173
    * - ff_n40C_1v95
-     - 1.059
-     - 1.133
-     - 1.188
-     - 0.129
+     - 1.021
+     - 1.111
+     - 1.171
+     - 0.149
 
 At the 215 stream port registers, ``make port-timing`` gives the insertion below, with the earliest arrival under the early derate, the latest under the late derate and the mean midway.
 The drain's output buffer holds two entries of the stripe stream's 72 output bits, so there are more port registers than in release 1.0.
@@ -120,26 +120,26 @@ A chain of the kit's clock buffers scales across corners as the block's own tree
      - Delay to add at ``clk`` (ns)
      - Neighbour early by at most (ns)
    * - ss_100C_1v60
-     - 2.588
-     - 2.797
-     - 3.036
+     - 2.572
+     - 2.788
+     - 2.968
      - 3.500
-     - 0.703
-     - 0.723
+     - 0.712
+     - 0.757
    * - tt_025C_1v80
-     - 1.463
-     - 1.580
-     - 1.696
-     - 1.973, estimate
-     - 0.393, estimate
-     - 0.326
+     - 1.443
+     - 1.582
+     - 1.690
+     - 1.982, estimate
+     - 0.400, estimate
+     - 0.349
    * - ff_n40C_1v95
-     - 0.979
-     - 1.062
-     - 1.160
-     - 1.328, estimate
-     - 0.266, estimate
-     - 0.156
+     - 0.960
+     - 1.063
+     - 1.155
+     - 1.336, estimate
+     - 0.273, estimate
+     - 0.203
 
 Once the chip adds that delay, a neighbour's port registers can still be clocked ahead of the block's mean by the neighbour's own skew, which the specification does not give.
 The block holds its stream inputs against a neighbour that is early by up to their input hold slack against the block's reference register, the last column.
@@ -150,7 +150,7 @@ Port budgets
 ------------
 
 The constraints (``constraints/trace_renderer.sdc``) count every port budget from the block's mean clock arrival at its registers, which sign-off takes as a reference register near that mean at each corner.
-Sign-off also compares the clock arrival at every port register with that mean, and the largest difference is 0.139 ns.
+Sign-off also compares the clock arrival at every port register with that mean, and the largest difference is 0.089 ns (0.064 ns in the functional mode).
 Every stream and ring port is registered at the boundary, and no path runs from one port to another.
 
 .. list-table::
@@ -204,7 +204,9 @@ Every stream and ring port is registered at the boundary, and no path runs from 
 
 Every input is driven by the kit's ``buf_2`` in the constraints, and every output carries 10 fF unless the table says otherwise.
 Both clocks have 0.4 ns of setup and 0.05 ns of hold uncertainty, the cells and wires 5% of derate each way and the SRAMs 10%.
-Every net is held to 0.5 ns of slew.
+Every port, the clock network and every SRAM input are held to 0.5 ns of slew, and the other nets to 1.0 ns (Flow library, section Slew limits).
+On the release layout's hand-off SPEF at ss, ``make port-nets`` gives the slowest edge on a port's net as 0.428 ns on an output (``m_axis_tdata[5]``, driven by a ``buf_1``) and 0.246 ns on an input (``test_mode``), against 0.447 and 0.406 ns in release 1.1.
+The largest loads are 36.4 fF on an output (``scan_out[3]``, 10 fF of it the constraints' port load) and 30.8 fF that the chip's driver of ``test_mode`` sees; ``clk`` and ``ring_clk`` each present 12.5 fF at most, ``rst_n`` 5.6 fF.
 In shift the stream and ring inputs are held still and their outputs are not timed.
 
 Until the chip adds the balancing delay at ``clk``, the neighbours launch and capture later than the block.
@@ -220,20 +222,21 @@ No credit is taken the other way, so inputs keep a minimum delay of 0 and output
      - Offset from that mean (ns)
      - Offset in the constraints (ns)
    * - ss_100C_1v60
-     - 2.844
-     - 0.80
+     - 2.771
+     - 0.87
      - 0.86
    * - tt_025C_1v80
-     - 1.603
-     - 0.45, estimate
+     - 1.569
+     - 0.49, estimate
      - 0.49, estimate
    * - ff_n40C_1v95
-     - 1.079
-     - 0.30, estimate
+     - 1.058
+     - 0.33, estimate
      - 0.33, estimate
 
-The constraints carry offsets that were set from the mean arrival of an earlier layout, and these lie 0.03 to 0.06 ns above the release layout's own, so they ask slightly more than the neighbours need.
-The timing against the neighbours' clocks below takes their latency directly, and every stream port passes it at every corner with at least 0.329 ns (hold at ``m_axis_tdata[50]``, ff).
+The constraints carry offsets that were set from the mean arrival of an earlier layout.
+At tt and ff they equal the release layout's own to 0.01 ns; at ss the layout's own is 0.87 ns, 0.01 ns above the constraints' 0.86 ns, so at ss sign-off's input setup and output hold checks are 0.01 ns less strict than the neighbours need, far inside the slacks below.
+The timing against the neighbours' clocks below takes their latency directly, and every stream port passes it at every corner with at least 0.284 ns (hold at ``m_axis_tdata[27]``, ff); the tightest setup is 1.868 ns at ``m_axis_tdata[63]``, ss.
 
 Sign-off times each corner in its own session with that corner's offset.
 The flow times both of its corners in one session, so it takes the ss offset for input setup and the ff offset for output hold.
@@ -330,18 +333,18 @@ The chip's drop from its bumps to those straps adds to the block's, so the chip'
    * - Part
      - Power (mW)
    * - Clock network
-     - 11.95
+     - 11.73
    * - Registers
-     - 15.15
+     - 15.20
    * - Combinational cells
-     - 10.12
+     - 8.72
    * - SRAMs
-     - 90.23
+     - 90.25
    * - Total
-     - 127.46
+     - 125.91
 
-The SRAMs' share is what their typical-only Liberty views give (36.23 mW) and the 6 mW that sign-off adds for each of the nine.
-Sign-off splits the rest by kind: 58.40 mW internal, 14.91 mW switching and 0.15 mW leakage.
+The SRAMs' share is what their typical-only Liberty views give (36.25 mW) and the 6 mW that sign-off adds for each of the nine.
+Sign-off splits the rest by kind: 57.54 mW internal, 14.21 mW switching and 0.15 mW leakage.
 
 .. list-table:: Static IR drop on that power, estimate
    :header-rows: 1
@@ -350,10 +353,10 @@ Sign-off splits the rest by kind: 58.40 mW internal, 14.91 mW switching and 0.15
      - Drop
      - Worst at
    * - ``VPWR``
-     - 0.049% (0.879 mV)
-     - ``u_cov_3``
+     - 0.050% (0.904 mV)
+     - ``u_cov_2``
    * - ``VGND``
-     - 0.048% (0.871 mV)
+     - 0.050% (0.908 mV)
      - ``u_cov_0``
 
 SRAM figures
@@ -415,8 +418,8 @@ Open items
 ----------
 
 Sign-off (the ``signoff`` command) passed all 29 of its checks that apply on the release layout.
-The block misses two of the project's own targets, which the command does not measure.
-They stand in the pending list with these figures:
+The block misses one of the project's own targets, which the command does not measure.
+It stands in the pending list with this figure:
 
 .. list-table::
    :header-rows: 1
@@ -425,16 +428,12 @@ They stand in the pending list with these figures:
      - Release layout
      - Recorded in
    * - No global-route overflow at the specified starting utilization
-     - 1,950 gcell edges over capacity, and detailed routing ends with no violation
-     - Run record "Release 1.1", section Layer RC and overflow
-   * - The setup margin of placement, clock tree and global route is at least the 95th percentile of the slack each loses by extraction
-     - 95th-percentile losses of 0.79, 1.84 and 1.47 ns against margins of 1.4, 1.4 and 1.2 ns, in that order
-     - Flow library, section Stage margins
+     - 1,533 gcell edges over capacity (release 1.1: 1,950), and detailed routing ends with no violation
+     - Run record "Release 1.2", section Overflow and layer RC
 
-The flow's layer RC now puts every one of the 200 worst setup endpoints after global route within 0.6 ns of its extracted slack (largest 0.48 ns, mean +0.06 ns), so that target is met.
+The stage margins now hold at every stage: the 95th-percentile losses of placement, clock tree and global route are 0.32, 0.60 and 0.19 ns against margins of 1.2, 1.1 and 0.6 ns (Flow library, section Stage margins).
+The flow's layer RC puts every one of the 200 worst setup endpoints after global route within 0.6 ns of its extracted slack (largest 0.49 ns, mean +0.07 ns), so that target is met too.
 
-Neither changes the block's timing at its ports.
-The views and every timing figure in these notes come from the detailed routes and their extraction, while these targets judge the flow's stages before detailed routing.
-They matter to the chip in two ways.
-An ECO on the block must be timed on extraction, because the flow's estimates differ from it by the figures above.
-The stage margins of the clock tree and global route do not yet cover their losses, so a next block starting from them must measure its own.
+Overflow does not change the block's timing at its ports.
+The views and every timing figure in these notes come from the detailed routes and their extraction, while the overflow target judges global routing before detailed routing.
+An ECO on the block must still be timed on extraction, because the flow's estimates differ from it by the losses above.
