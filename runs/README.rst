@@ -424,6 +424,69 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.1
+   * - x1, release 1.1 settings with the 1.0 ns slew limit, repaired in full before routing, synthesis at 1.0 ns
+     - limits, stopped
+     - +0.55 (limits stage)
+     - 0
+     - +0.14 (limits stage)
+     - 4,194
+     - 7
+     - 3.48
+     - Release 1.2 (7 off-grid violations at the limits stage's buffer)
+   * - x2, slew limits of release 1.2, repaired to half before routing, release 1.1 floorplan and margins
+     - final
+     - +0.70 (OpenROAD extraction +0.77)
+     - 0
+     - +0.15
+     - 2,172
+     - 0
+     - 3.50
+     - Release 1.2
+   * - y1, as x2 with south channel 34.2 um and channel 1-2 94.06 um
+     - final
+     - +1.21 (OpenROAD extraction +1.52)
+     - 0
+     - +0.16
+     - 1,708
+     - 0
+     - 3.50
+     - Release 1.2
+   * - vi1_a, vq1_a, cores of i1 and q1 of release 1.1 with the settings of x2
+     - final
+     - +0.63, +0.26 (OpenROAD extraction +0.72, +0.39)
+     - 0
+     - +0.15, +0.15
+     - 2,722; 3,051
+     - 0
+     - 3.49; 3.50
+     - Release 1.2
+   * - y2, as y1 with margins 1.2, 1.1 and 0.6 ns
+     - final
+     - +1.20 (OpenROAD extraction +1.31)
+     - 0
+     - +0.15
+     - 1,533
+     - 0
+     - 3.50
+     - Release 1.2
+   * - vi1, vq1, cores of i1 and q1 of release 1.1 with the settings of y2
+     - final
+     - +1.02, +1.26 (OpenROAD extraction +1.46, +1.37)
+     - 0
+     - +0.15, +0.14
+     - 1,830; 1,689
+     - 0
+     - 3.49; 3.50
+     - Release 1.2
+   * - release 1.2, commit f9ad429 from a fresh clone (the settings of y2)
+     - final, sign-off
+     - +1.20 (sign-off +1.31)
+     - 0
+     - +0.15 (sign-off +0.15 at ff)
+     - 1,533
+     - 0
+     - 3.50
+     - Release 1.2
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -2,16 +2,16 @@ name,figure,value
 trace_renderer,bench_drain_cycles,512
 trace_renderer,bench_merge_words_per_kcycle,1833
 trace_renderer,bench_narrow_merge_words_per_kcycle,1874
-trace_renderer,cell_area_um2,551509
+trace_renderer,cell_area_um2,506110
 trace_renderer,core_area_um2,3.50468e+06
 trace_renderer,die_area_um2,3.53964e+06
 trace_renderer,excepted_endpoints,1077
 trace_renderer,exceptions,15
-trace_renderer,hold_slack_ns,0.14129
+trace_renderer,hold_slack_ns,0.149853
 trace_renderer,max_delays_ns,13.333
 trace_renderer,period_ns,13.333
-trace_renderer,power_mw,127.457
-trace_renderer,setup_slack_ns,0.586473
+trace_renderer,power_mw,125.906
+trace_renderer,setup_slack_ns,1.31393
 trace_renderer,synth_cells,38127
-trace_renderer,timed_endpoints,37586
-trace_renderer,wire_length_um,2.78358e+06
+trace_renderer,timed_endpoints,37600
+trace_renderer,wire_length_um,2.68503e+06

@@ -211,3 +211,36 @@ The two reset ports fail as before, because their bound is a ``set_max_delay -ig
 The check stays failing and ``make views-check`` ends with an error, which is a known limit of the views and is listed in the integration notes.
 The tt views were built but not read back.
 The slacks of this comparison are read against the clock edge without the reference register of the port budgets (the model cannot carry it), so they are not sign-off's; ``m_axis_tdata[29]`` reads -0.074 ns there and at least +0.30 ns in sign-off, whose worst setup slack is that.
+
+Release 1.2 layout
+------------------
+
+``make views`` ran inside ``make signoff-record`` in the fresh clone of commit ``f9ad429`` (run record "Release 1.2", section Release run), and ``make -k views-check`` ran afterwards in the same clone.
+The manifest holds the views of ``final.odb`` with md5 ``eb7b3c23``.
+Each corner's timing model is written in a session of its own, from the functional constraints without ``set_driving_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - Hand-off SDC against the source, func and shift
+     - 0.0 ps, PASS
+     - 0.0 ps, PASS
+   * - Model against the flat design, hold on every port
+     - 4.5 ps at worst (166 ports)
+     - 1.5 ps at worst
+   * - Model against the flat design, setup, ports other than the resets
+     - 11.1 ps at worst (``m_axis_tuser[1]``)
+     - 2.5 ps at worst (``m_axis_tuser[1]``)
+   * - Model against the flat design, ``rst_n`` and ``ring_rst_n``
+     - +1534 and +1929 ps, FAIL
+     - +583 and +704 ps, FAIL
+   * - Abstract with the technology LEF alone
+     - 190 signal pins, 2378.60 by 1488.12 um, obstructions li1 to met4, PASS
+     -
+
+The reset ports fail for the same reason as on release 1.0's layout, and ``make views-check`` ends with an error; all other comparisons lie within the check's 20 ps or 2%.
+The largest setup difference on the other ports is twice release 1.1's (6 ps) and was not traced.
+The tt views were built but not read back.
