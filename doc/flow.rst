@@ -682,6 +682,7 @@ The 529 SRAM inputs and 192 ports, whose target before routing fell to 0.25 ns, 
 Sign-off's electrical check applies the Liberty's and the constraints' limits, the tighter of the two.
 Its ``[[timing.macro_pin]]`` entry holds the 196 SRAM address and mask pins to the constraints' limit in place of their own 0.04 ns, as its note says.
 A limit in the constraints can name the design, ports and clocks but no pin, so sign-off holds every SRAM input to 1.0 ns.
+A view's ``default_max_transition`` does not reach input pins either: OpenROAD's timer, with the kit's SRAM views edited to 0.1 ns and the constraints' 1.0 ns, reported 126 address and mask pins over their own 0.04 ns and no data or control input, on the release 1.2 layout at ss.
 ``make sram-slew`` checks them against 0.5 ns on the hand-off parasitics at the slow corner (``scripts/sram_input_slew.tcl``).
 Sign-off reported ``0 pins over; worst u_cov_1.u_macro/addr1[5] 0.4731 ns (at most 0.5)`` at ss on release 1.1, and the run record of release 1.2 gives its new line.
 
