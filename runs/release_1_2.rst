@@ -331,6 +331,7 @@ Then ``signoff run signoff/trace_renderer.toml --release`` ran in the same clone
 In the same clone, ``make -k views-check`` read the views back (run record "Hand-off views", section Release 1.2 layout): the abstract and the standalone constraints pass, and the timing models agree with the flat block within 11.1 ps on every port but the two resets, as in earlier releases, so the target exits non-zero.
 ``make mended-nets`` on the release layout found 2 nets (3 pins) over their limit after detailed routing, both with standard-cell loads, at 1.23 ns (``u_drain._0791_``, 338 um) and 1.01 ns (``net2333``, a repair buffer's net of 1,408 um), both through overflowing edges, routed 2.1 and 3.2 times their half perimeter; the routed repair mended one with a buffer and one by resizing its driver.
 ``make port-nets`` gave the port slews and loads of the integration notes, and ``make picture`` the layout picture in ``runs/layout.png``.
+CI (``bash .ci/run``) from another fresh clone of ``f9ad429`` with an empty HOME gave 6 passed, 0 failed, in 251 seconds.
 
 .. list-table:: Before and after
    :header-rows: 1
