@@ -3,13 +3,13 @@ PDK_ROOT       ?= /opt/pdk
 VERILATOR      ?= verilator
 SIM_JOBS       ?= 3
 
-BENCH_DIR      := $(BUILD)/bench
-BENCH_TOP      := $(shell jq -r '.bench.top' design.json)
-BENCH_RTL      := $(shell jq -r '.files[]' design.json)
-BENCH_FILES    := $(shell jq -r '.bench.files[]' design.json)
-BENCH_INC      := $(shell jq -r '.bench.inc[]' design.json)
-BENCH_PERIOD   := $(shell jq -r '.clocks[0].period_ns' design.json)
-BENCH_RUNS     := $(shell jq -r '.bench.plusargs[] | ltrimstr("+") | gsub(" \\+"; ".") | gsub("="; "-")' design.json)
+BENCH_DIR      := $(BUILD)/$(ECO_PREFIX)bench
+BENCH_TOP      := $(shell jq -r '.bench.top' $(DESIGN_JSON))
+BENCH_RTL      := $(shell jq -r '.files[]' $(DESIGN_JSON))
+BENCH_FILES    := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+BENCH_INC      := $(shell jq -r '.bench.inc[]' $(DESIGN_JSON))
+BENCH_PERIOD   := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+BENCH_RUNS     := $(shell jq -r '.bench.plusargs[] | ltrimstr("+") | gsub(" \\+"; ".") | gsub("="; "-")' $(DESIGN_JSON))
 BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(BENCH_INC)))
 
 # Run-time copies of the kit's macro models, quiet about every access
@@ -28,7 +28,7 @@ $(BENCH_DIR)/models/%.v: $(KIT_SRAM)/%.v
 	@mkdir -p $(@D)
 	sed -e 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
 
-$(BENCH_DIR)/sources.f: design.json $(BENCH_MODELS)
+$(BENCH_DIR)/sources.f: $(DESIGN_JSON) $(BENCH_SOURCES) $(BENCH_MODELS)
 	@mkdir -p $(@D)
 	{ echo '-DFUNCTIONAL'; echo '-DUNIT_DELAY='; \
 	  for dir in $(BENCH_INC); do echo "+incdir+$$dir"; done; \
@@ -76,15 +76,15 @@ sim-verilator: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).pass)
 # cell models and no cell delays.
 NETLIST_XCHECK_DIR := $(BENCH_DIR)/xcheck_netlist
 
-$(NETLIST_XCHECK_DIR)/sources.f: $(BENCH_MODELS) design.json
+$(NETLIST_XCHECK_DIR)/sources.f: $(BENCH_MODELS) $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	{ echo '-DFUNCTIONAL'; echo '-DUNIT_DELAY='; \
 	  for dir in $(BENCH_INC); do echo "+incdir+$$dir"; done; \
 	  for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
 	  echo '-v $(KIT_CELLS)/primitives.v'; echo '-v $(KIT_CELLS)/sky130_fd_sc_hd.v'; \
-	  echo '$(BUILD)/layout/final.v'; for file in $(BENCH_FILES); do echo "$$file"; done; } > $@
+	  echo '$(LAYOUT)/final.v'; for file in $(BENCH_FILES); do echo "$$file"; done; } > $@
 
-sim-xcheck-netlist: $(NETLIST_XCHECK_DIR)/sources.f $(BUILD)/layout/final.odb
+sim-xcheck-netlist: $(NETLIST_XCHECK_DIR)/sources.f $(LAYOUT)/final.odb
 	-$(SIM) sim -f $< --timescale 1ns/1ps --top $(BENCH_TOP) --threads 2 -nospecify \
 	  $(call run_args,test=smoke) > $(NETLIST_XCHECK_DIR)/smoke.log 2>&1
 	@if $(call pass_check,$(NETLIST_XCHECK_DIR)/smoke.log); then echo "netlist smoke: BENCH PASS"; \

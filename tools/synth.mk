@@ -2,8 +2,8 @@
 include flow/setup/setup.mk
 
 TOP        := trace_renderer
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_DIR  := $(BUILD)/synth
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_DIR  := $(BUILD)/$(ECO_PREFIX)synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth equiv scan_flush
@@ -11,12 +11,12 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 synth: $(NETLIST)
 
 # Synthesis is redone when the content of an input changes, not its date.
-$(BUILD)/synth.inputs: tools/synth.tcl constraints/$(TOP).sdc design.json $(RTL_FILES) $(TECH_FILES) inputs-force
+$(SYNTH_DIR).inputs: tools/synth.tcl constraints/$(TOP).sdc $(DESIGN_JSON) $(RTL_FILES) $(TECH_FILES) inputs-force
 	@mkdir -p $(@D)
 	@md5sum $(filter-out inputs-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(NETLIST): $(BUILD)/synth.inputs
+$(NETLIST): $(SYNTH_DIR).inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(THREADS) $(TECH) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -50,9 +50,9 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 # SCAN FLUSH
 # Shifts a pattern through every chain of the final netlist, with the chain lengths that the
 # stitch step wrote.
-SCAN_NETLIST ?= $(BUILD)/layout/final.v
-SCAN_CHAINS  ?= $(BUILD)/layout/scan_chains.tsv
-SCAN_DIR     := $(BUILD)/scan_flush
+SCAN_NETLIST ?= $(LAYOUT)/final.v
+SCAN_CHAINS  ?= $(LAYOUT)/scan_chains.tsv
+SCAN_DIR     := $(BUILD)/$(ECO_PREFIX)scan_flush
 CELL_MODELS  := $(KIT)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODELS  := $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sky130_sram_macros/verilog/$(macro).v)
 
