@@ -135,3 +135,50 @@ The cases without a fault are named in the last column with the test that covers
      - minor
      - Fixed in the specification: no path chains two divider steps or two root bits, and the pipeline table lists the rebuild in slot 14.
      - The whole bench (every entry through the model, ``edges`` for extreme coordinates, ``stalls`` and ``random`` for back-pressure, ``core_reset``), and the stage-margin report of the release 1.1 layout for the paths of setup.
+
+ECO 1
+-----
+
+The change of ECO 1 (segment bit 84, ``no_die``) was read by a reviewer who had only the specification with its ECO 1 section, the interface description and the RTL change.
+The reviewer worked the cases through the change cycle by cycle by hand and compared the patched fetch with release 1.2's in a simulation of their own (400,000 cycles, one seed for each mode, four faults planted in the new lines and all caught).
+The timing of the new paths, the ECO layout, scan and the project's testbench were outside that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - E1
+     - ``no_die`` through fetch. No fault in the RTL: bit 84 enters ``held_high`` on the same push as ``die_end`` and moves to ``pair_no_die``, ``move_no_die`` and ``done_no_die`` under the enables of the fields it travels with. With issues two cycles apart, the arrived endpoint is taken from ``move_x`` and ``move_y`` on the edge where the next segment reloads them, and the non-blocking load takes the right one. Both held entries full with different flags, a first beat replaced in place, discarded beats, an end-alone entry, segments past 512, ``die_end`` at 0 and 1, coordinates of -32768 and 32767 and a ring write to the die's pair were worked through. After a core reset ``out_push`` needs ``stage_valid[5]``, so the new registers without reset are written before they are read.
+     - none
+     - No change
+     - ``no_die``: extreme corrections on the dies it names, bit 84 mixed in mid-traffic at full rate with stalls, both ``die_end`` values at extreme coordinates, bits 95:85 random, replaced and lone beats, a pair rewrite during the fetch, the first segment after a core reset, a frame of 530 segments. Every frame against the model.
+   * - E2
+     - ``no_die`` at 0 against release 1.2. No fault: the move is the same expression as before, and issue, grant, the correction read, ``s_axis_tready``, ``frame_end``, the segment count and the overflow pulse never read bit 84.
+     - none
+     - No change
+     - The register comparison of the frozen netlist with the patched RTL's synthesis (every register's next state equal with the new registers at 0) and the equivalence checks of sign-off's ECO 1 run. The bench's timing checks (first beat, ready lead, drain length) in every run.
+   * - E3
+     - The specification said that binning and drawing see no difference, but a ``no_die`` segment on a die with a correction gets other endpoints than in release 1.2, so it may bin, draw or drop differently.
+     - minor
+     - Fixed in the specification: the timing of every unit is unchanged, and only the endpoints of a ``no_die`` segment differ.
+     - ``no_die`` (endpoints against the model)
+   * - E4
+     - Release 1.2 never asked the host to write bit 84 as 0, and ``ID`` is the same in both builds, so a host cannot tell which release it drives.
+     - minor
+     - Fixed in the specification and the interface description: bit 84 is written as 0 unless ``no_die`` is meant, and a host that may drive release 1.2 parts keeps a zero-correction die for such traces.
+     - Documents only
+   * - E5
+     - The 37 new flip-flops lengthen a scan chain, which the text did not name.
+     - minor
+     - Fixed: the integration notes give the new chain lengths.
+     - ``make scan_flush`` on ECO 1's final netlist, with its own chain table
+   * - E6
+     - The patched RTL file began with two comment lines, against the team's one.
+     - minor
+     - Fixed in the patch.
+     - None

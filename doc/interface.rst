@@ -403,3 +403,27 @@ Ordering where requests meet
      - Refused with status 0x02, and the table is unchanged
    * - A core reset between the two beats of a segment
      - The segment is lost, and its second beat is discarded and counted when it arrives
+
+ECO 1: segments that touch no die
+---------------------------------
+
+This section holds for the ECO 1 build, release 1.3, made on the release 1.2 layout after sign-off.
+Release 1.2 ignores bit 84 of the segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment bits
+     - Release 1.2
+     - ECO 1
+   * - 84
+     - reserved, ignored
+     - ``no_die``: at 1 both endpoints pass fetch as they arrived
+   * - 95:85
+     - reserved, ignored
+     - reserved, ignored
+
+The ports, their timing, the beat and ``tkeep`` rules, ``tlast``, the counters, the registers and the ring are the same in both builds, cycle for cycle.
+A segment with ``no_die`` set still reads the correction pair of its ``die``, so ring writes to the table are granted as before.
+The host writes bit 84 as 0 unless it means ``no_die``. ``ID`` reads 0x54520001 in both builds, so a host that may drive either keeps using a die with a zero correction for such traces.
+The scan chains are the only change seen at the pins in test: one clk chain is 37 flip-flops longer (integration notes, section Scan and test).

@@ -237,6 +237,49 @@ A span may have no pixel covered.
 The accumulator adds each span into its word pixel by pixel and limits every pixel to 3.
 The adds are never negative, so a finished stripe is the same in whatever order its spans arrive: each pixel holds the smaller of 3 and the sum of its coverage over all strokes.
 
+ECO 1: segments that touch no die
+---------------------------------
+
+This section holds for the ECO 1 build, release 1.3, which is release 1.2's layout with this change made after sign-off.
+Release 1.2 itself is as the rest of this document says, and ignores bit 84.
+
+Some package traces have neither endpoint on a die: the fan-out between two package pads, and the package side of a jumper between dies.
+In release 1.2 the host spends on each such trace a die index whose correction is zero.
+ECO 1 gives bit 84 of the segment a meaning of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 84
+     - ``no_die``
+     - 0: the segment is moved as in release 1.2, 1: neither endpoint is moved
+   * - 95:85
+     - reserved
+     - ignored
+
+With ``no_die`` at 1, both endpoints leave fetch exactly as they arrived, whatever ``die``, ``die_end`` and the correction table hold::
+
+    x0' = x0, y0' = y0, x1' = x1, y1' = y1
+
+No saturation applies, since the endpoints are already 16-bit values.
+With ``no_die`` at 0, every result is as in release 1.2.
+
+Everything else is as in release 1.2, cycle for cycle.
+Fetch still reads the correction pair of the segment's ``die`` for a kept segment, in the same two cycles, and leaves its data unused.
+So the table's grant to ring writes, the beat and ``tkeep`` rules, the segment count and overflow and the timing of every unit are unchanged.
+Only the endpoints of a segment with ``no_die`` set differ, and binning and drawing follow them.
+
+A host must write bit 84 as 0 unless it means ``no_die``.
+A host that may also drive release 1.2 parts keeps giving such traces a die whose correction is zero, because release 1.2 ignores the bit and the ``ID`` register reads the same in both releases.
+
+In fetch, ``no_die`` travels with the segment from the held segments to the last stage of the move, where it selects the arrived endpoint in place of the moved and limited one.
+The change sits there, after the correction's arithmetic, because that stage starts from registers and has slack to spare, while the correction words reach fetch after the falling edge of the clock and their paths have half a cycle.
+It adds 37 registers: bit 84 of the two held segments, ``no_die`` at three stages, and the 32 bits of the arrived endpoint at the last stage.
+All are scan flip-flops, spliced into one of the existing clk chains, which grows by 37 (the integration notes give the chain lengths).
+
 Units
 -----
 
