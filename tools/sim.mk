@@ -82,9 +82,9 @@ $(NETLIST_XCHECK_DIR)/sources.f: $(BENCH_MODELS) $(DESIGN_JSON)
 	  for dir in $(BENCH_INC); do echo "+incdir+$$dir"; done; \
 	  for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
 	  echo '-v $(KIT_CELLS)/primitives.v'; echo '-v $(KIT_CELLS)/sky130_fd_sc_hd.v'; \
-	  echo '$(LAYOUT)/final.v'; for file in $(BENCH_FILES); do echo "$$file"; done; } > $@
+	  echo '$(BUILD)/$(ECO_PREFIX)layout/final.v'; for file in $(BENCH_FILES); do echo "$$file"; done; } > $@
 
-sim-xcheck-netlist: $(NETLIST_XCHECK_DIR)/sources.f $(LAYOUT)/final.odb
+sim-xcheck-netlist: $(NETLIST_XCHECK_DIR)/sources.f $(BUILD)/$(ECO_PREFIX)layout/final.odb
 	-$(SIM) sim -f $< --timescale 1ns/1ps --top $(BENCH_TOP) --threads 2 -nospecify \
 	  $(call run_args,test=smoke) > $(NETLIST_XCHECK_DIR)/smoke.log 2>&1
 	@if $(call pass_check,$(NETLIST_XCHECK_DIR)/smoke.log); then echo "netlist smoke: BENCH PASS"; \

@@ -50,8 +50,8 @@ equiv: $(NETLIST) $(EQ_NETLIST)
 # SCAN FLUSH
 # Shifts a pattern through every chain of the final netlist, with the chain lengths that the
 # stitch step wrote.
-SCAN_NETLIST ?= $(LAYOUT)/final.v
-SCAN_CHAINS  ?= $(LAYOUT)/scan_chains.tsv
+SCAN_NETLIST ?= $(BUILD)/$(ECO_PREFIX)layout/final.v
+SCAN_CHAINS  ?= $(BUILD)/$(ECO_PREFIX)layout/scan_chains.tsv
 SCAN_DIR     := $(BUILD)/$(ECO_PREFIX)scan_flush
 CELL_MODELS  := $(KIT)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 SRAM_MODELS  := $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sky130_sram_macros/verilog/$(macro).v)
