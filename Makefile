@@ -1,7 +1,12 @@
 # TRACE RENDERER
 DESIGN := trace_renderer
 BUILD  := build
-CONFIG := signoff/$(DESIGN).toml
+# An ECO build (make ECO=eco1 ...) has its own sources, configuration and build folders.
+ECO         ?=
+ECO_PREFIX  := $(if $(ECO),$(ECO)/)
+DESIGN_JSON := $(if $(ECO),eco/design_$(ECO).json,design.json)
+CONFIG      := signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)$(if $(ECO),_$(ECO))
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all sim synth floorplan place cts route final views signoff signoff-record ci clean
@@ -13,16 +18,20 @@ include tools/synth.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/reports.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # Every run of the sign-off command empties its own folder, so each one gets its own.
 # The project's own scripts run whatever the command's verdict, and any failure fails the target.
+# An ECO's layout has no stages of its own before routing, so the checks of global routing,
+# layer RC and stage margins belong to the frozen build alone.
+SIGNOFF_SCRIPTS := scan_flush sim-xcheck-netlist clock-signoff port-timing sram-slew \
+    $(if $(ECO),,grt-overflow rc-correlation stage-margins)
+
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k scan_flush sim-xcheck-netlist clock-signoff port-timing sram-slew grt-overflow rc-correlation \
-	    stage-margins \
-	    || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
 # The same run, which also writes its figures to runs/signoff.csv.

@@ -2,7 +2,7 @@
 # Each stage reads the database that the stage before it saved and writes its own. A stage
 # is redone when the content of one of its inputs changes: the .inputs file of a stage holds
 # their checksums and is rewritten only when these differ.
-LAYOUT        := $(BUILD)/layout
+LAYOUT        := $(BUILD)/$(ECO_PREFIX)layout
 LAYOUT_BLOCK  := flow/$(DESIGN)
 LAYOUT_CONFIG := $(LAYOUT_BLOCK)/config.tcl
 LAYOUT_SDC    := $(sort $(wildcard constraints/*.sdc))
@@ -23,6 +23,8 @@ eco: $(LAYOUT)/eco.odb
 final: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 
 # STAGE INPUTS
+# An ECO build starts from the frozen final layout and has stages of its own (eco/eco.mk).
+ifeq ($(ECO),)
 $(LAYOUT)/floorplan.inputs: $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl \
     $(LAYOUT_BLOCK)/macros.tcl $(LAYOUT_BLOCK)/pins.tcl $(NETLIST)
 $(LAYOUT)/place.inputs: $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl scripts/endpoint_slack.tcl \
@@ -36,6 +38,7 @@ $(LAYOUT)/grt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(wildcard $(LAYOUT_BLOCK)
 $(LAYOUT)/drt.inputs: $(LAYOUT_COMMON) flow/route.tcl $(LAYOUT)/grt.odb
 $(LAYOUT)/eco.inputs: $(LAYOUT_COMMON) flow/eco.tcl $(PNR_HOOKS) $(LAYOUT)/drt.odb
 $(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/limits.tcl scripts/extract_rc.tcl $(LAYOUT)/eco.odb
+endif
 $(LAYOUT)/final.inputs: $(LAYOUT_COMMON) flow/final.tcl scripts/clock_report.tcl scripts/endpoint_slack.tcl \
     $(LAYOUT)/limits.odb
 
@@ -54,6 +57,7 @@ define layout_stage
 	grep -h "^FLOORPLAN\|^CLOCK\|CHECK\|^ROUTE\|^ECO\|^LIMITS\|^FINAL\|worst slack\|^tns" $(LAYOUT)/$(1).log || true
 endef
 
+ifeq ($(ECO),)
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.inputs
 	$(call layout_stage,floorplan,,flow/floorplan.tcl)
 
@@ -76,6 +80,8 @@ $(LAYOUT)/eco.odb: $(LAYOUT)/eco.inputs
 # Slew and load limits are mended once more on OpenROAD's extraction, which sign-off reads.
 $(LAYOUT)/limits.odb: $(LAYOUT)/limits.inputs
 	$(call layout_stage,limits,,flow/limits.tcl)
+
+endif
 
 $(LAYOUT)/final.odb: $(LAYOUT)/final.inputs
 	$(call layout_stage,final,,flow/final.tcl)

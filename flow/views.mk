@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view is written from the signed-off layout and follows it. The layout folder keeps the
 # names that other steps read, and $(VIEWS) gathers the set that goes to the chip.
-VIEWS        := $(BUILD)/views
+VIEWS        := $(BUILD)/$(ECO_PREFIX)views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES   := func shift
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN)_$(corner).spef)

@@ -1,0 +1,789 @@
+source $::env(DESIGN_CONFIG)
+
+# A functional ECO on the final routed block of release 1.2. The netlist edits come from the
+# comparison of the frozen netlist with the new synthesis. New cells go beside their loads,
+# only touched nets are routed again, and the block then goes through the final stage as before.
+set frozen_dir $::env(FROZEN_DIR)
+set edits_file $::env(EDITS_FILE)
+
+read_db $frozen_dir/final.odb
+read_libraries
+read_tech_settings
+read_layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# PINS BEFORE THE EDITS
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] [[$term getInst] getLocation]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set old_cells {}
+foreach inst [$block getInsts] {
+  if {![string match FILLER_* [$inst getName]]} {
+    lappend old_cells $inst
+  }
+}
+
+# Fill comes out and is placed again at the end. Its names follow its place, so only the fill
+# of the sites that new cells take changes.
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# NETLIST EDITS
+set new_cells {}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  return $net
+}
+
+proc eco_net {name} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "ECO: net $name exists already"
+  }
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master pins} {
+  global new_cells
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "ECO: no cell $master"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $lib_master $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [find_net $net]
+  }
+  lappend new_cells $inst
+  return $inst
+}
+
+proc eco_register {name master pins} {
+  eco_cell $name $master $pins
+}
+
+# Loads of the frozen cells move to the patched net, those of new cells stay.
+proc eco_take_loads {from to} {
+  global new_cells
+  set source [find_net $from]
+  set target [find_net $to]
+  set moved 0
+  foreach term [$source getITerms] {
+    if {[$term isOutputSignal] || [lsearch -exact $new_cells [$term getInst]] >= 0} {
+      continue
+    }
+    $term disconnect
+    $term connect $target
+    incr moved
+  }
+  if {$moved == 0} {
+    error "ECO: net $from has no load to move"
+  }
+}
+
+proc eco_take_pin {inst pin to} {
+  set cell [[ord::get_db_block] findInst $inst]
+  if {$cell eq "NULL"} {
+    error "ECO: no cell $inst"
+  }
+  set term [$cell findITerm $pin]
+  $term disconnect
+  $term connect [find_net $to]
+}
+
+source $edits_file
+puts "ECO cells added: [llength $new_cells]"
+
+# SCAN AND CLOCK
+# Each new register takes the scan enable of its frozen sibling (the register of the same stage
+# that the RTL loads with it). Its clock comes after placement.
+proc sibling_of {name} {
+  set sibling [string map {no_die die_end own_ {} {\[20\]} {\[19\]}} $name]
+  return [[ord::get_db_block] findInst $sibling]
+}
+
+set new_registers {}
+foreach inst $new_cells {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set sibling [sibling_of [$inst getName]]
+  if {$sibling eq "NULL"} {
+    error "ECO: no sibling register for [$inst getName]"
+  }
+  [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+  lappend new_registers [list $inst $sibling]
+}
+
+# PLACEMENT
+# The move's last stage, where the patch points lie, has almost no free site. The multiplexers
+# go there first, at the middle of the frozen cells of their net. The registers of the arrived
+# endpoint and their hold multiplexers, whose paths have most of a cycle to spare, then go to
+# the nearest part of the core with room, so that they don't push the multiplexers away. The
+# no_die registers stay beside their siblings, since their enables come late in the cycle. Frozen
+# cells stay locked throughout.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+foreach inst $old_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+proc frozen_middle {inst} {
+  global new_cells
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ([lsearch -exact $new_cells $cell] >= 0 && [$cell getPlacementStatus] ne "LOCKED")} {
+        continue
+      }
+      lassign [$cell getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set patch_cells {}
+set other_cells {}
+foreach inst $new_cells {
+  if {[string match eco1_take_mux_* [$inst getName]] || [string match eco1_select_gate_* [$inst getName]]} {
+    lappend patch_cells $inst
+  } else {
+    lappend other_cells $inst
+  }
+}
+foreach inst $patch_cells {
+  set middle [frozen_middle $inst]
+  if {![llength $middle]} {
+    error "ECO: [$inst getName] connects to no frozen cell"
+  }
+  $inst setLocation {*}$middle
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $patch_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# Free area in bins of 40 um, from the rows less the cells and macros on them
+set bin [expr {40 * $micron}]
+set core [$block getCoreArea]
+set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] - [$core yMin]) / $bin}]
+  set x [$box xMin]
+  while {$x < [$box xMax]} {
+    set next [expr {min($x + $bin - ($x - [$core xMin]) % $bin, [$box xMax])}]
+    dict incr free [list [expr {($x - [$core xMin]) / $bin}] $y] [expr {($next - $x) * [$box dy]}]
+    set x $next
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set key [list [expr {([$box xMin] - [$core xMin]) / $bin}] [expr {([$box yMin] - [$core yMin]) / $bin}]]
+  if {[dict exists $free $key]} {
+    dict incr free $key [expr {-[$box dx] * [$box dy]}]
+  }
+}
+
+# The nearest bin to a point that keeps a fifth of its area free after the cell goes in
+proc roomy_place {x y area} {
+  upvar free free bin bin core core
+  set best ""
+  set best_distance 1e30
+  dict for {key room} $free {
+    lassign $key column line
+    set centre_x [expr {[$core xMin] + ($column + 0.5) * $bin}]
+    set centre_y [expr {[$core yMin] + ($line + 0.5) * $bin}]
+    if {$room - $area < 0.2 * $bin * $bin} {
+      continue
+    }
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $key $centre_x $centre_y]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no room left for a cell near $x $y"
+  }
+  lassign $best key centre_x centre_y
+  dict incr free $key [expr {-$area}]
+  return [list [expr {int($centre_x)}] [expr {int($centre_y)}]]
+}
+
+proc roomy {inst} {
+  if {[string match *done_own* [$inst getName]]} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      foreach load [[$term getNet] getITerms] {
+        if {[string match *done_own*_DFF* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "D"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  lassign [$sibling getLocation] x y
+  if {[roomy $inst]} {
+    $inst setLocation {*}[roomy_place $x $y [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]]
+  } else {
+    $inst setLocation $x $y
+  }
+  $inst setPlacementStatus PLACED
+}
+set unplaced [lsearch -all -inline -not -exact [lmap inst $other_cells {
+  expr {[$inst getPlacementStatus] eq "PLACED" ? "" : $inst}
+}] ""]
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [lsearch -exact $unplaced $cell] >= 0} {
+          continue
+        }
+        lassign [$cell getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    if {[roomy $inst]} {
+      $inst setLocation {*}[roomy_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $area]
+    } else {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    error "ECO: [llength $waiting] new cells connect to no placed cell"
+  }
+  set unplaced $waiting
+}
+detailed_placement
+foreach inst $patch_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Each new register takes the clock leaf of the nearest frozen register that the same clock
+# gate, or none, drives as its sibling, so that no leaf wire runs far to reach it.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(clk|clkdly)?(buf|inv)|__dly} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set sinks {}
+foreach inst $old_cells {
+  if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend sinks $inst
+  }
+}
+set source_of {}
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  set source [clock_source $sibling]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 1e30
+  foreach sink $sinks {
+    lassign [$sink getLocation] sx sy
+    set d [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$d < $best} {
+      if {![dict exists $source_of $sink]} {
+        dict set source_of $sink [clock_source $sink]
+      }
+      if {[dict get $source_of $sink] eq $source} {
+        set best $d
+        set nearest $sink
+      }
+    }
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+}
+
+# Scan chain: the new registers join the chain of a frozen register beside them, in the order
+# of a nearest-neighbour walk from it.
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set first [lindex $new_registers 0 0]
+set anchor ""
+set anchor_next ""
+set best 1e30
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [lsearch -exact $new_cells $inst] >= 0} {
+    continue
+  }
+  set net [$scan_in getNet]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [$driver findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set d [distance $inst $first]
+  if {$d < $best} {
+    set best $d
+    set anchor $driver
+    set anchor_next $inst
+  }
+}
+if {$anchor eq ""} {
+  error "ECO: no chain link near the new registers"
+}
+set chain [list]
+set left [lmap pair $new_registers {lindex $pair 0}]
+set here $anchor
+while {[llength $left]} {
+  set nearest [lindex $left 0]
+  foreach inst $left {
+    if {[distance $inst $here] < [distance $nearest $here]} {
+      set nearest $inst
+    }
+  }
+  lappend chain $nearest
+  set left [lsearch -all -inline -not -exact $left $nearest]
+  set here $nearest
+}
+set scan_net [[$anchor_next findITerm SCD] getNet]
+foreach inst $chain {
+  [$inst findITerm SCD] connect $scan_net
+  set scan_net [[$inst findITerm Q] getNet]
+}
+set link [$anchor_next findITerm SCD]
+$link disconnect
+$link connect $scan_net
+puts "ECO scan: [llength $chain] registers after [$anchor getName], before [$anchor_next getName]"
+
+# The chain table of the frozen layout, with the new registers counted on their chain.
+set channel [open $frozen_dir/scan_chains.tsv]
+set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+# Each scan input is traced back through buffers and inverters to the register or port that
+# drives it, and each chain is then followed from its scan_in port.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm SCD] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {__(buf|inv|dly|clkbuf|clkinv|clkdlybuf)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set next_of {}
+set starts {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  set source [scan_source [$scan_in getNet]]
+  if {[regexp {^scan_in\\?\[(\d+)\\?\]$} $source -> index]} {
+    dict set starts $index $inst
+  } elseif {$source ne ""} {
+    dict set next_of $source $inst
+  }
+}
+set chain_index ""
+dict for {index here} $starts {
+  set length 1
+  set found 0
+  while {[dict exists $next_of $here] && $length < 100000} {
+    if {$here eq $anchor} {
+      set found 1
+    }
+    set here [dict get $next_of $here]
+    incr length
+  }
+  if {$found} {
+    set chain_index $index
+    set chain_length $length
+  }
+}
+if {$chain_index eq ""} {
+  error "ECO: no chain from a scan_in port reaches [$anchor getName]"
+}
+
+set channel [open $layout_dir/scan_chains.tsv w]
+puts $channel "chain\tclock\tlength\tfirst\tlast"
+foreach row $rows {
+  set fields [split $row \t]
+  if {[lindex $fields 0] eq $chain_index} {
+    lset fields 2 [expr {[lindex $fields 2] + [llength $chain]}]
+  }
+  puts $channel [join $fields \t]
+}
+close $channel
+puts "ECO scan: chain $chain_index grows by [llength $chain] to $chain_length registers"
+foreach row $rows {
+  set fields [split $row \t]
+  if {[lindex $fields 0] eq $chain_index && [lindex $fields 2] + [llength $chain] != $chain_length} {
+    error "ECO: chain $chain_index holds $chain_length registers, not [lindex $fields 2] + [llength $chain]"
+  }
+}
+
+# REPAIR OF THE TOUCHED PATHS
+# Frozen cells and nets are held, so repair can only size and buffer what the ECO added.
+set touched_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend touched_nets $net
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst $old_cells {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_dont_use $hold_buffers
+foreach inst $old_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $old_cells {
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+global_connect
+
+# ROUTING OF THE TOUCHED NETS
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO nets routed again: $rerouted"
+set rerouted_again {}
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+
+# Past about 20 iterations the router only traded a few shorts back and forth in this region,
+# so each pass is cut there and the rounds below take over.
+set route_iterations 24
+detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+
+# The new cells sit in the crowded stage of the move, where the router can end with a few
+# shorts that it trades back and forth. The nets of those violations are taken up and routed
+# again from new global routes, up to three times.
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violation_nets $layout_dir/eco1_violations.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted_again $name 1
+    }
+  }
+  puts "ECO round $round: [llength $nets] nets of violations routed again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
+puts "ECO nets of violations routed again: [dict size $rerouted_again]"
+
+# LIMITS ON OPENROAD'S EXTRACTION
+# The new cells stand up to 135 um from the nets they join, where rows had room, so some nets
+# of the change run long. Each round reads OpenROAD's extraction, which sign-off reads, and mends
+# every net over its slew or load limit with new cells alone: a new driver takes a stronger
+# cell, or a buffer halfway along the net once it is the strongest; a frozen driver keeps its
+# cell and its frozen loads, and a buffer beside it takes the new loads.
+proc extract_by_openroad {} {
+  global layout_dir corners corner_name corner_rcx corner_layer_rc
+  write_def $layout_dir/eco1_round.def
+  file mkdir $layout_dir/eco1_rc
+  foreach corner $corners {
+    set spef $layout_dir/eco1_rc/$corner_name($corner).spef
+    set ::env(DEF_FILE) $layout_dir/eco1_round.def
+    set ::env(SPEF_FILE) $spef
+    set ::env(RULES) $corner_rcx($corner)
+    set ::env(LAYER_RC) $corner_layer_rc($corner)
+    exec openroad -no_init -no_splash -exit -threads 4 scripts/extract_rc.tcl \
+      > $layout_dir/eco1_rc/$corner_name($corner).log 2>@1
+    read_spef -corner $corner $spef
+  }
+}
+
+proc stronger_master {master} {
+  global dont_use
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family strength]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $strength
+          && $name ni $dont_use && ($best eq "" || $other < $best_strength)} {
+        set best $candidate
+        set best_strength $other
+      }
+    }
+  }
+  return $best
+}
+
+proc reroute_changed {before_pins extra} {
+  global layout_dir route_iterations
+  set block [ord::get_db_block]
+  set nets $extra
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $before_pins [$net getName]]
+        || [dict get $before_pins [$net getName]] ne [net_pins $net])} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::rerouted_again $name 1
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+  return [dict size $nets]
+}
+
+set old_names {}
+foreach inst $old_cells {
+  dict set old_names [$inst getName] 1
+}
+for {set round 1} {$round <= 4} {incr round} {
+  extract_by_openroad
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set over [regexp -all {\(VIOLATED\)} $text]
+  puts "ECO limits round $round: $over pins over their slew or load limit"
+  if {!$over} {
+    break
+  }
+  set nets {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    if {[llength [get_ports -quiet $pin_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set nets [get_full_name $net] 1
+  }
+  set before_round {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before_round [$net getName] [net_pins $net]
+    }
+  }
+  global_route -start_incremental -allow_congestion
+  set moving {}
+  set extra {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![dict exists $old_names [$inst getName]]} {
+      set master [stronger_master [$inst getMaster]]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        lappend moving $inst
+        dict set extra $name $net
+        continue
+      }
+      set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+        -buffer_name eco1_buffer -net_name eco1_buffer_net]
+      lappend moving [$block findInst [get_full_name $buffer]]
+    } else {
+      set loads {}
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && ![dict exists $old_names [[$term getInst] getName]]} {
+          lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        }
+      }
+      if {![llength $loads]} {
+        puts "ECO limits round $round: net $name of frozen cells alone is over a limit"
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set buffer [insert_buffer -load_pins $loads -buffer_cell $port_buffer \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco1_buffer -net_name eco1_buffer_net]
+      lappend moving [$block findInst [get_full_name $buffer]]
+    }
+  }
+  puts "ECO limits round $round: [llength $moving] new cells stronger or added"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  puts "ECO limits round $round: [reroute_changed $before_round $extra] nets routed again"
+}
+
+# ANTENNAS
+# Long new nets can break the antenna rules again after the rounds above: they are repaired on
+# the detailed routes and routed again, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set faults [check_antennas]
+  puts "ECO antenna round $round: $faults nets over the antenna rules"
+  if {!$faults} {
+    break
+  }
+  repair_antennas -ratio_margin 30
+  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
+# CHECKS
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+check_antennas -report_file $layout_dir/eco1_antennas.rpt
+save_stage limits
+set violations 0
+if {[file exists $layout_dir/eco1_violations.rpt]} {
+  set channel [open $layout_dir/eco1_violations.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "ECO detailed violations $violations"
+if {$violations} {
+  exit 1
+}
