@@ -557,18 +557,14 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO nets routed again: $rerouted"
-set rerouted_again {}
 global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -ratio_margin 30
 
-# Past about 20 iterations the router only traded a few shorts back and forth in this region,
-# so each pass is cut there and the rounds below take over.
+# Every detailed routing of the stage goes through route_clean. The new cells sit in the crowded
+# last stage of the move, where the router ended passes with a few shorts that it traded back and
+# forth past about 20 iterations. Each pass is cut there, and the nets of its violations are
+# taken up and routed again from new global routes, up to four times.
 set route_iterations 24
-detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
-
-# The new cells sit in the crowded stage of the move, where the router can end with a few
-# shorts that it trades back and forth. The nets of those violations are taken up and routed
-# again from new global routes, up to three times.
 proc violation_nets {report} {
   set nets {}
   if {![file exists $report]} {
@@ -587,32 +583,44 @@ proc violation_nets {report} {
   close $channel
   return [lsort -unique $nets]
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [violation_nets $layout_dir/eco1_violations.rpt]
-  if {![llength $nets]} {
-    break
-  }
-  global_route -start_incremental -allow_congestion
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set rerouted_again $name 1
+
+proc route_clean {label} {
+  global layout_dir route_iterations
+  set block [ord::get_db_block]
+  set report $layout_dir/eco1_violations.rpt
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
+  for {set round 1} {$round <= 4} {incr round} {
+    set nets [violation_nets $report]
+    if {![llength $nets]} {
+      break
     }
+    global_route -start_incremental -allow_congestion
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO $label, round $round: [llength $nets] nets of violations routed again"
+    global_route -end_incremental -allow_congestion
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
   }
-  puts "ECO round $round: [llength $nets] nets of violations routed again"
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+  set count [llength [violation_nets $report]]
+  puts "ECO $label: routing ends with violations on $count nets"
+  return $count
 }
 
-puts "ECO nets of violations routed again: [dict size $rerouted_again]"
+route_clean "first routing"
 
 # LIMITS ON OPENROAD'S EXTRACTION
-# The new cells stand up to 135 um from the nets they join, where rows had room, so some nets
-# of the change run long. Each round reads OpenROAD's extraction, which sign-off reads, and mends
-# every net over its slew or load limit with new cells alone: a new driver takes a stronger
-# cell, or a buffer halfway along the net once it is the strongest; a frozen driver keeps its
-# cell and its frozen loads, and a buffer beside it takes the new loads.
+# The new cells stand up to 135 um from the nets they join, where rows had room, and the routes
+# there detour, so some nets of the change run long. Each round reads OpenROAD's extraction,
+# which sign-off reads, and mends every net over its slew or load limit with new cells alone: a
+# new driver takes its family's strongest cell, or a buffer once it has it; a frozen driver keeps
+# its cell and its frozen loads, and a buffer beside it takes the new loads. A frozen net whose
+# route the router lengthened gets a buffer.
 proc extract_by_openroad {} {
   global layout_dir corners corner_name corner_rcx corner_layer_rc
   write_def $layout_dir/eco1_round.def
@@ -629,18 +637,18 @@ proc extract_by_openroad {} {
   }
 }
 
-proc stronger_master {master} {
+proc strongest_master {master} {
   global dont_use
   if {![regexp {^(.*_)(\d+)$} [$master getName] -> family strength]} {
     return ""
   }
   set best ""
-  set best_strength 0
+  set best_strength $strength
   foreach lib [[ord::get_db] getLibs] {
     foreach candidate [$lib getMasters] {
       set name [$candidate getName]
-      if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $strength
-          && $name ni $dont_use && ($best eq "" || $other < $best_strength)} {
+      if {[regexp "^[string map {. \\.} $family](\\d+)\$" $name -> other] && $other > $best_strength
+          && $other <= 8 && $name ni $dont_use} {
         set best $candidate
         set best_strength $other
       }
@@ -649,32 +657,11 @@ proc stronger_master {master} {
   return $best
 }
 
-proc reroute_changed {before_pins extra} {
-  global layout_dir route_iterations
-  set block [ord::get_db_block]
-  set nets $extra
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && (![dict exists $before_pins [$net getName]]
-        || [dict get $before_pins [$net getName]] ne [net_pins $net])} {
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set ::rerouted_again $name 1
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
-  return [dict size $nets]
-}
-
 set old_names {}
 foreach inst $old_cells {
   dict set old_names [$inst getName] 1
 }
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   extract_by_openroad
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -689,8 +676,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[llength [get_ports -quiet $pin_name]]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    dict set nets [get_full_name $net] 1
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
   }
   set before_round {}
   foreach net [$block getNets] {
@@ -700,7 +686,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   global_route -start_incremental -allow_congestion
   set moving {}
-  set extra {}
+  set resized_nets {}
+  set frozen_alone 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     set driver ""
@@ -714,11 +701,11 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set inst [$driver getInst]
     if {![dict exists $old_names [$inst getName]]} {
-      set master [stronger_master [$inst getMaster]]
+      set master [strongest_master [$inst getMaster]]
       if {$master ne ""} {
         $inst swapMaster $master
         lappend moving $inst
-        dict set extra $name $net
+        dict set resized_nets $name $net
         continue
       }
       set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
@@ -732,7 +719,11 @@ for {set round 1} {$round <= 4} {incr round} {
         }
       }
       if {![llength $loads]} {
-        puts "ECO limits round $round: net $name of frozen cells alone is over a limit"
+        # A frozen net that a detour of the router made too long
+        incr frozen_alone
+        set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
+          -buffer_name eco1_buffer -net_name eco1_buffer_net]
+        lappend moving [$block findInst [get_full_name $buffer]]
         continue
       }
       lassign [$driver getAvgXY] found x y
@@ -742,7 +733,11 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend moving [$block findInst [get_full_name $buffer]]
     }
   }
-  puts "ECO limits round $round: [llength $moving] new cells stronger or added"
+  puts "ECO limits round $round: [llength $moving] new cells stronger or added, $frozen_alone nets of frozen cells alone"
+  if {![llength $moving]} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
@@ -755,7 +750,21 @@ for {set round 1} {$round <= 4} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-  puts "ECO limits round $round: [reroute_changed $before_round $extra] nets routed again"
+  set changed $resized_nets
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $before_round [$net getName]]
+        || [dict get $before_round [$net getName]] ne [net_pins $net])} {
+      dict set changed [$net getName] $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO limits round $round: [dict size $changed] nets routed again"
+  global_route -end_incremental -allow_congestion
+  route_clean "limits round $round"
 }
 
 # ANTENNAS
@@ -768,7 +777,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas -ratio_margin 30
-  detailed_route -output_drc $layout_dir/eco1_violations.rpt -droute_end_iter $route_iterations -verbose 1
+  route_clean "antenna round $round"
 }
 
 # CHECKS
