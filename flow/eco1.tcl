@@ -137,10 +137,11 @@ foreach inst $new_cells {
 # PLACEMENT
 # The move's last stage, where the patch points lie, has almost no free site. The multiplexers
 # go there first, at the middle of the frozen cells of their net. The registers of the arrived
-# endpoint and their hold multiplexers, whose paths have most of a cycle to spare, then go to
-# the nearest part of the core with room, so that they don't push the multiplexers away. The
-# no_die registers stay beside their siblings, since their enables come late in the cycle. Frozen
-# cells stay locked throughout.
+# endpoint, whose paths have most of a cycle to spare, then go to the nearest part of the core
+# with room, so that they don't push the multiplexers away, and their hold multiplexers beside
+# the frozen cells that feed them, so that the long wire has a new driver. The no_die registers
+# stay beside their siblings, since their enables come late in the cycle. Frozen cells stay
+# locked throughout.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach inst $old_cells {
   $inst setPlacementStatus LOCKED
@@ -244,19 +245,7 @@ proc roomy_place {x y area} {
 }
 
 proc roomy {inst} {
-  if {[string match *done_own* [$inst getName]]} {
-    return 1
-  }
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      foreach load [[$term getNet] getITerms] {
-        if {[string match *done_own*_DFF* [[$load getInst] getName]] && [[$load getMTerm] getName] eq "D"} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
+  return [string match *done_own* [$inst getName]]
 }
 
 foreach pair $new_registers {
@@ -615,12 +604,11 @@ proc route_clean {label} {
 route_clean "first routing"
 
 # LIMITS ON OPENROAD'S EXTRACTION
-# The new cells stand up to 135 um from the nets they join, where rows had room, and the routes
-# there detour, so some nets of the change run long. Each round reads OpenROAD's extraction,
-# which sign-off reads, and mends every net over its slew or load limit with new cells alone: a
-# new driver takes its family's strongest cell, or a buffer once it has it; a frozen driver keeps
-# its cell and its frozen loads, and a buffer beside it takes the new loads. A frozen net whose
-# route the router lengthened gets a buffer.
+# The new cells stand up to 136 um from the nets they join, where rows had room, and routes
+# there detour. Each round reads OpenROAD's extraction, which sign-off reads, and gives every new
+# driver of a net over its slew or load limit its family's strongest cell, up to size 8. Buffers
+# are not added: in a trial, every row near the change was full by then, and legalization put the
+# buffers up to 2 mm from their nets.
 proc extract_by_openroad {} {
   global layout_dir corners corner_name corner_rcx corner_layer_rc
   write_def $layout_dir/eco1_round.def
@@ -661,7 +649,7 @@ set old_names {}
 foreach inst $old_cells {
   dict set old_names [$inst getName] 1
 }
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   extract_by_openroad
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -671,12 +659,22 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$over} {
     break
   }
-  set nets {}
+  set drivers {}
+  set frozen 0
   foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
     if {[llength [get_ports -quiet $pin_name]]} {
       continue
     }
-    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        if {[dict exists $old_names [[$term getInst] getName]]} {
+          incr frozen
+        } else {
+          dict set drivers [[$term getInst] getName] [$term getInst]
+        }
+      }
+    }
   }
   set before_round {}
   foreach net [$block getNets] {
@@ -684,60 +682,25 @@ for {set round 1} {$round <= 6} {incr round} {
       dict set before_round [$net getName] [net_pins $net]
     }
   }
-  global_route -start_incremental -allow_congestion
   set moving {}
-  set resized_nets {}
-  set frozen_alone 0
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![dict exists $old_names [$inst getName]]} {
-      set master [strongest_master [$inst getMaster]]
-      if {$master ne ""} {
-        $inst swapMaster $master
-        lappend moving $inst
-        dict set resized_nets $name $net
-        continue
-      }
-      set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
-        -buffer_name eco1_buffer -net_name eco1_buffer_net]
-      lappend moving [$block findInst [get_full_name $buffer]]
-    } else {
-      set loads {}
-      foreach term [$net getITerms] {
-        if {![$term isOutputSignal] && ![dict exists $old_names [[$term getInst] getName]]} {
-          lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  set changed {}
+  dict for {name inst} $drivers {
+    set master [strongest_master [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      lappend moving $inst
+      foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+          dict set changed [[$term getNet] getName] [$term getNet]
         }
       }
-      if {![llength $loads]} {
-        # A frozen net that a detour of the router made too long
-        incr frozen_alone
-        set buffer [insert_buffer -net [get_nets $name] -buffer_cell $port_buffer \
-          -buffer_name eco1_buffer -net_name eco1_buffer_net]
-        lappend moving [$block findInst [get_full_name $buffer]]
-        continue
-      }
-      lassign [$driver getAvgXY] found x y
-      set buffer [insert_buffer -load_pins $loads -buffer_cell $port_buffer \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name eco1_buffer -net_name eco1_buffer_net]
-      lappend moving [$block findInst [get_full_name $buffer]]
     }
   }
-  puts "ECO limits round $round: [llength $moving] new cells stronger or added, $frozen_alone nets of frozen cells alone"
+  puts "ECO limits round $round: [llength $moving] new drivers take a stronger cell; pins on nets of frozen drivers: $frozen"
   if {![llength $moving]} {
-    global_route -end_incremental -allow_congestion
     break
   }
+  global_route -start_incremental -allow_congestion
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
@@ -750,7 +713,6 @@ for {set round 1} {$round <= 6} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-  set changed $resized_nets
   foreach net [$block getNets] {
     if {![$net isSpecial] && (![dict exists $before_round [$net getName]]
         || [dict get $before_round [$net getName]] ne [net_pins $net])} {
