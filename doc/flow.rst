@@ -782,6 +782,109 @@ The cores of runs i1 and q1 of release 1.1 fell from 2,722 and 3,051 to 1,830 an
 Release 1.0 had tried the same change when the flow still repaired on global routes from placement on, and did not keep it, because the overflow moved to other channels (run record "Congestion in the horizontal channels", third pass).
 The vertical edges in the second vertical channel of row 3 carry the wires from channel 2-3 to the south channel and to the two macro faces beside them (port 1 of ``u_cov_2``, port 0 of ``u_cov_3``), and that channel was left as it is.
 
+ECO 1
+-----
+
+ECO 1 (segment bit 84, ``no_die``, specification section ECO 1) is made on the final routed database of release 1.2, which stays as it is and is still built by ``make``.
+The change is written once, as ``eco/eco1.patch`` to the RTL, the model, the bench and the test cases.
+``make eco1`` applies it to a copy of the sources in ``build/eco1/src``, synthesizes the copy with the frozen build's script, compares that netlist with the frozen one, edits the frozen layout and runs the final stage and the views on it.
+``make signoff-eco1`` (``signoff-eco1-record`` with its record) judges the result with ``signoff/trace_renderer_eco1.toml``.
+
+Finding the change
+~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_compare.py`` does it from simulation signatures (``scripts/netlist_sim.py``, every gate evaluated on 512 random vectors at once).
+Registers are paired by name between the frozen final netlist and the patched RTL's synthesis:
+
+- 37 registers are new, 9,009 are in both, none is gone.
+- With the new registers at 0, every register's next state is the same in both netlists.
+  This is the check that ``no_die`` at 0 changes nothing.
+- With them random, 192 registers change: the 64 endpoint bits of each of the three output queue entries.
+  The change shows only in rare states (a push into one entry, say), so these cones are simulated again on 8,192 vectors.
+  On 512 vectors two of the 192 had shown no difference.
+
+Copying the synthesis of the changed cones would have taken 235 gates, because synthesis folds the new choice into the queue's multiplexers.
+The script instead looks in the frozen netlist for the point where the RTL makes its choice: for each bit of the arrived endpoint, a frozen net that, forced to that bit while ``done_no_die`` is 1, gives the new next state of its queue bits and leaves every other register alone.
+30 of the 32 bits have one such net (25 of them carry the limited endpoint inverted). Bits 1 and 5 of x have none, because synthesis merged them into the multiplexers of the endpoint's two places, and need two nets each, of which those nearer the queue are taken only while ``done_die_end`` has one value.
+Each patch point gets a 2:1 multiplexer whose other input is the arrived endpoint (its complement from the flip-flop's second output where the net is inverted), and the loads of the frozen net move to it.
+The next-state logic of the new registers is copied from the new synthesis down to nets that both netlists share (40 gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells added by the edits
+     - Count
+   * - Scan flip-flops (25 of them with both outputs)
+     - 37
+   * - Next-state logic of the new registers
+     - 40
+   * - Multiplexers at patch points
+     - 34
+   * - Selects for the conditioned patch points
+     - 2
+   * - Total
+     - 113
+
+The edits are checked twice: sign-off's equivalence check proves the ECO's final netlist equal to the patched RTL's synthesis, and its rtl check to the patched RTL.
+
+An all-layer ECO
+~~~~~~~~~~~~~~~~
+
+The block has no spare cells (none were placed in release 1.2), so the new cells take free sites on the base layers and every mask may change.
+A metal-only ECO was not possible.
+
+Stage
+~~~~~
+
+``flow/eco1.tcl`` runs on the frozen ``final.odb``:
+
+- Fill comes out. Its names follow its place (``FILLER_row_site``), so when the final stage fills again only the fill of the sites that the new cells take changes, and sign-off counts no fill as removed.
+- The edits are applied. Each new register takes the scan enable of its sibling, the frozen register of the same stage that the RTL loads with it.
+- The last stage of the move, where the patch points lie, has almost no free site: 12% of the area within 50 um of a patch point is fill, in gaps of one to eight sites. The multiplexers and the two selects are placed first, at the middle of the frozen cells of their nets, and still land up to 136 um away. The 32 registers of the arrived endpoint, whose paths have most of a cycle to spare, then go to the nearest 40 um bin that keeps a fifth of its area free, their hold multiplexers by the frozen cells that feed them, so that the long wire has a new driver, and the five ``no_die`` registers, whose enables come late, beside their siblings. Frozen cells are locked while the rows are legalized, so none moves.
+- Each new register takes the clock leaf of the nearest frozen register that has its sibling's clock source (a clock gate, or the root), so no leaf wire runs far. The tree's cells are those of release 1.2.
+- The new registers join the scan chain of the nearest frozen link, in nearest-neighbour order. The stage writes the new chain table and fails unless the grown chain, followed from its scan input, holds its old length plus 37.
+- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths. In the release run it added 121 buffers, which legalization put where rows had room; they drive 88 of the 91 nets that sign-off finds over a limit, so this repair should size cells only (an open item).
+- Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes.
+- Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times.
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to two rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8. A first build without these rounds left 390 slews, 85 loads and 78 antenna nets over at sign-off, all on long nets of the change. Buffers are not added after routing: in a trial every row near the change was full by then, legalization put them up to 2 mm from their nets, and the pins over a limit went 485, 257, 361 in three rounds.
+- Antennas are repaired on the detailed routes and routed again, up to three times.
+- The stage fails if the router ends with any violation.
+
+The database then takes the place of the limits stage, and the frozen build's final stage fills, extracts and writes the netlist, DEF and GDS.
+
+Targets
+~~~~~~~
+
+The ECO's goals in its configuration follow from the size of the change, 113 cells of edits and 356 nets whose pins they change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 340
+     - The 113 cells of the edits, and at most one repeater and one diode for each of them, since the new cells stand far from their nets
+   * - ``cells_removed``
+     - 0
+     - No frozen cell is removed. Fill is not counted
+   * - ``cells_moved``
+     - 0
+     - Frozen cells are locked while the rows are legalized
+   * - ``nets_rerouted``
+     - 600
+     - The 356 touched nets, and those of the rounds on violations, limits and antennas
+
+The release run missed two of them: 364 cells were added, for the buffers of the repair before routing, and 3,777 nets were rerouted, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and both stand in ``signoff/pending``.
+
+Scripts that apply
+~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco1`` runs the scan flush (with the ECO's chain table), the four-state smoke run on its final netlist, the clock on sign-off's parasitics, the ports against the neighbours and the SRAM input slew.
+The global-route overflow, layer RC and stage-margin scripts compare the stages from placement to routing, which the ECO build does not have, so they belong to the frozen build alone.
+The ECO's own routing ends with no detailed-routing violation, or its stage fails.
+
 A next block
 ------------
 

@@ -437,3 +437,15 @@ The flow's layer RC puts every one of the 200 worst setup endpoints after global
 Overflow does not change the block's timing at its ports.
 The views and every timing figure in these notes come from the detailed routes and their extraction, while the overflow target judges global routing before detailed routing.
 An ECO on the block must still be timed on extraction, because the flow's estimates differ from it by the losses above.
+
+ECO 1
+-----
+
+Release 1.3 is ECO 1 (specification and interface description, sections ECO 1), made on the final layout of release 1.2 and built by ``make eco1``.
+For the chip it changes only this:
+
+- Ports, pins, pin order, outline and the met5 supply pins are those of release 1.2, and so are the places of every frozen cell and the clock tree's cells. Sign-off's frozen check holds all of these.
+- Cells are added in and around fetch, in free sites where fill stood: the 113 cells of the change and the buffers and stronger cells of its repair. No frozen cell moves.
+- Chain 6 grows by the 37 new flip-flops, from 1,106 to 1,143. The other chains keep their lengths (1,106 to 1,107 on ``clk`` and 158 on ``ring_clk``), and the scan flush passes on all nine chains of ECO 1's final netlist.
+- The new registers hang on existing clock leaves, so the tree gains 37 sinks and no buffer.
+- ECO 1 has open items at its sign-off: slews over the limit on long nets of the change, and the count of rerouted nets (run record "Release 1.3 (ECO 1)"). Its timing at the ports is that of release 1.2 within the figures that the run record lists.

@@ -487,6 +487,24 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.2
+   * - ECO 1, attempts 2 to 4 on the release 1.2 layout (placement of the new cells)
+     - ECO stage, final; attempt 4 sign-off
+     - -9.57, -1.70, +0.31
+     - -107.8, -1.70, 0
+     - +0.09, +0.15, +0.15
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1 release, commit f80ee77 from a fresh clone
+     - final, sign-off
+     - +0.41 (sign-off +0.42)
+     - 0
+     - +0.15 (sign-off +0.14 at ff)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

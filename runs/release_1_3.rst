@@ -1,0 +1,216 @@
+Release 1.3 (ECO 1)
+===================
+
+ECO 1 gives segment bit 84 the meaning ``no_die``, and is made on the final routed database of release 1.2 as a scripted stage (Flow library, section ECO 1).
+The frozen release stays as it was and is still built by ``make``.
+Runs used ``THREADS=8``.
+
+Finding the change
+------------------
+
+``make eco1`` synthesizes the patched sources (9 s) and compares the netlist with the frozen final netlist (``scripts/eco_compare.py``, about a minute):
+
+.. code-block:: text
+
+   registers: 9009 frozen, 9046 new, 9009 in both
+   registers only in the new netlist: 37
+   registers only in the frozen netlist: 0
+   registers whose next state differs with the new registers at 0: 0
+   registers whose next-state logic reads a new register: 192
+   registers whose next state changes through the new registers: 192
+   next-state logic of the new registers: 40 gates
+   select u_fetch.done_no_die, 32 data registers
+     u_fetch.done_own_x[0]: ~u_fetch._0375_
+     u_fetch.done_own_x[1]: u_fetch._0612_, u_fetch._0395_ when u_fetch.done_die_end=0
+     u_fetch.done_own_x[5]: u_fetch._0424_ when u_fetch.done_die_end=0, u_fetch._0632_ when u_fetch.done_die_end=1
+     ...
+   patch: 37 registers, 40 gates of their next state, 34 multiplexers at 32 patch points
+
+The first version of the script compared the 192 queue registers on 512 random vectors only and found 190 of them changed; the push into one queue entry with ``no_die`` set and the endpoints differing is rare enough that two showed no difference, and no patch point then fitted bit 4 of x.
+The cones of the registers that read a new register are now simulated again on 8,192 vectors.
+Copying the changed cones from the new synthesis, the script's first method, took 235 gates and 37 registers; patch points where the RTL makes its choice take 76.
+
+Layout
+------
+
+The change lands where the frozen layout has least room: within 50 um of a patch point 12% of the area is fill, in gaps of one to eight sites, and channel 1-2 above it carries most of the frozen layout's global-route overflow.
+Every attempt below reached a routed layout; each was judged at the ECO stage's log and the final stage's slack, and the fourth by a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Placement of the new cells
+     - Routing and repair
+     - Result
+   * - 1
+     - All beside their siblings or loads; 101 moved over 12 rows, up to 271 um
+     - Incremental, 64 iterations
+     - The router traded 9 to 49 shorts back and forth for 40 iterations; stopped
+   * - 2
+     - As 1, two free sites on either side of each new cell
+     - 24 iterations, then rounds on the nets of the violations
+     - No violation after one round (45 nets); final setup slack -9.57 ns: a patch multiplexer 150 um from its net, whose wires detoured to 1.95 and 2.56 mm
+   * - 3
+     - Multiplexers first (up to 136 um away), registers and hold logic in bins with room
+     - As 2
+     - Setup -1.70 ns, at ``pair_no_die``, whose enable comes late and which stood far from its sibling
+   * - 4
+     - As 3, the five ``no_die`` registers beside their siblings
+     - As 2
+     - Setup +0.31 ns, hold +0.15 ns. Whole sign-off: 26 checks pass; antenna (78 nets), electrical (390 slews and 85 loads over at ss), clocks (210 ps of slew at 113 new clock pins, tt) and the goal ``nets_rerouted`` (2,587) fail
+   * - 5
+     - As 4, each new register on the nearest clock leaf of its sibling's clock source
+     - As 2, then limit rounds on OpenROAD's extraction (a step stronger, or a buffer) and antenna rounds
+     - Pins over a limit 485, 314, 216, 110 in four rounds; antenna nets 59, 7, 4; the last routing ended with 94 violations, so the stage failed
+   * - 6
+     - As 5
+     - Rounds on violations after every routing; limit rounds with the family's strongest cell and buffers, also on frozen nets that detours lengthened
+     - Pins over a limit 485, 257, 361: buffers added after routing were legalized up to 2 mm from their nets; stopped
+   * - 7 (release)
+     - As 5, hold logic of the arrived endpoint by the frozen cells that feed it
+     - As 6, limit rounds with the strongest cell alone, no buffers after routing
+     - Pins over a limit 485 and 294; no router or antenna violation. Release run below
+
+Nets rerouted
+-------------
+
+The router takes up and moves neighbouring wires to make room.
+In attempt 4, 2,337 frozen nets changed their wires, 66 of them clock nets, besides 259 new nets, against 356 nets whose pins the change touched; the release layout, with its limit rounds, has 3,777 rerouted nets and 2,960,123 um of wire against release 1.2's 2,685,026 um.
+We tried to hold the frozen wires:
+
+- Frozen nets with wires within 30 um of a touched net (39,531) were made special for the detailed routing, with their shapes as special wires, and given their wires back afterwards. The router then found no access to 129 pins of the new cells, shut in by the held wires over the sites that fill had left.
+- Nets with a shape over a new cell were left free (561): 15 pins, of repair buffers, still had no access.
+- Nets over any added cell were left free (1,370): the router ended at 339 violations after 24 iterations, and the global routing of the first round on them stopped on congestion (GRT-0232).
+
+So the goal ``nets_rerouted`` stands in ``signoff/pending`` with the release run's figure and this cause.
+
+Release run
+-----------
+
+From a fresh clone (``/work/rel13`` beside the project, ``build`` linked to an empty folder), at the default ``THREADS=8``:
+
+- ``make signoff-record`` at commit ``b296b3e``, which holds the frozen design as release 1.2 did: SIGNOFF PASS, 29 checks, the lock among them, in 37.5 minutes with synthesis, layout and views. Every figure of its record equals release 1.2's committed record (setup 1.314 ns, hold 0.150 ns, 38,127 cells, 125.9 mW). The project's scripts pass (scan flush, smoke run on the final netlist, clock, ports, SRAM input slew, layer RC, stage margins) but global-route overflow, at 1,533 edges as before.
+- ``make signoff-eco1-record`` at commit ``f80ee77`` (the ECO stage as released): 48 minutes with the ECO's synthesis, stage, final stage and views. SIGNOFF FAIL, 28 checks passed, electrical and goals failed, record written (``runs/signoff.csv``, rows ``trace_renderer-eco1``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 287 pins over; worst eco1.u_fetch._4322_/A2 4.939 ns (at most 1)
+         fail capacitance/func/ss_100C_1v60: 2 pins over; worst _3951_/Y 726.8 fF (at most 661)
+         fail slew/func/tt_025C_1v80: 91 pins over
+         fail slew/func/ff_n40C_1v95: 26 pins over
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  frozen       7 of 7 items passed
+         note: clock_tree: frozen.except allows 37 changes
+   PASS  antenna      1 of 1 items passed
+   PASS  lvs          218 of 218 items passed
+   FAIL  goals        5 of 7 items passed
+         fail cells_added: 364 (at most 340)
+         fail nets_rerouted: 3777 (at most 600) [open: ...]
+   SIGNOFF FAIL trace_renderer-eco1 (not signed off): 28 passed; failed: electrical, goals
+
+  The pending rows for the slew misses and the added cells were committed while that run was going, after it had read the list, so the run counted only ``nets_rerouted`` as open.
+  The project's scripts on the ECO layout pass: scan flush on all nine chains with the ECO's chain table (chain 6: 1,143), the four-state smoke run on its final netlist, the clock on sign-off's parasitics (insertion 3.062 ns, skew 0.281 ns at ss), the stream ports against the neighbours at ss, tt and ff, and the SRAM input slew (worst 0.475 ns, none over 0.5 ns).
+- ``signoff run signoff/trace_renderer_eco1.toml --release`` in the same clone, with all three pending rows in place: SIGNOFF FAIL, 29 checks passed, the record check among them (18 of 18 figures within 2% of the record), in 17 minutes. The release bars allow nothing open, and electrical and goals fail on the rows of ``signoff/pending``:
+
+  .. code-block:: text
+
+     FAIL  electrical   11 of 19 items passed, 111 s
+           fail slew/func/ss_100C_1v60: 287 pins over; worst eco1.u_fetch._4322_/A2 4.939 ns (at most 1) [open: ...]
+     FAIL  goals        5 of 7 items passed, 0 s
+           fail cells_added: 364 (at most 340) [open: ...]
+           fail nets_rerouted: 3777 (at most 600) [open: ...]
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF FAIL trace_renderer-eco1 (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
+
+- ``signoff run signoff/trace_renderer_eco1.toml`` once more in the same clone, with the pending rows read from the start: see the README for its verdict.
+
+The stage's own log, from the release run:
+
+.. code-block:: text
+
+   ECO cells added: 113
+   [WARNING DPL-9537] On the routed layout 36 cell(s) moved over 12 rows, eco1_take_mux_12 by 135.8 um
+   [WARNING DPL-9537] On the routed layout 19 cell(s) moved over 12 rows, u_fetch.done_no_die$_DFFE_PP_ by 85.6 um
+   ECO scan: chain 6 grows by 37 to 1143 registers
+   [INFO RSZ-0038] Inserted 121 buffers in 117 nets.
+   ECO nets routed again: 358
+   ECO first routing: routing ends with violations on 0 nets
+   ECO limits round 1: 485 pins over their slew or load limit
+   ECO limits round 1: 128 new drivers take a stronger cell; pins on nets of frozen drivers: 58
+   ECO limits round 2: 294 pins over their slew or load limit
+   ECO limits round 2: 2 new drivers take a stronger cell; pins on nets of frozen drivers: 69
+   ECO antenna round 1: 0 nets over the antenna rules
+   ECO detailed violations 0
+
+Of the 91 nets over a limit at sign-off, 88 are driven by the 121 buffers that repair on placement estimates added before routing (``load_slew*``): legalization put them where rows had room, and their nets span 1.5 to 1.9 mm.
+The next step is to let that repair only size, or to place its buffers with the multiplexers before the registers take the nearer sites.
+
+Bench on the frozen design
+--------------------------
+
+``make eco1-frozen-bench`` builds the patched bench against the frozen RTL and expects the run of the change to fail.
+It does (15,050 errors in Verilator), first at:
+
+.. code-block:: text
+
+   ERROR cycle 5256: mismatch frame 0 stripe 0 beat 0 (row 0, columns 0 and 1): expected 000000003fffc01f got 00000000fff4000f, first at pixel 2: expected 1 got 0
+
+With bit 84 random, six other runs of the patched bench fail on the frozen RTL as well (``correction``, ``ring_reset``, ``core_reset``, ``core_reset_pair``, ``stalls`` and both ``random`` seeds).
+On the patched RTL all thirteen runs pass in the simulator and in Verilator; sign-off's bench, coverage (99.5% of lines, 98.4% of branches), mutants (27 of 30 caught, the three survivors of release 1.2) and gatesim on the synthesized and final netlists pass, and the workload gives 1,833 merged words per 1000 cycles and a 512-cycle drain.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2
+     - ECO 1
+   * - Setup slack at ss
+     - +1.314 ns
+     - +0.418 ns
+   * - Hold slack at ff
+     - +0.150 ns
+     - +0.136 ns
+   * - Registers
+     - 9,009
+     - 9,046
+   * - Cell area
+     - 506,110 um2
+     - 511,033 um2
+   * - Wire length
+     - 2,685,026 um
+     - 2,960,123 um
+   * - Clock skew (sign-off)
+     - 0.243 ns
+     - 0.268 ns
+   * - Clock slew at register pins, tt
+     - 118 ps
+     - 123 ps
+   * - Power on the workload
+     - 125.9 mW
+     - 126.3 mW
+   * - Pins over a slew limit at ss
+     - 0
+     - 287
+   * - Cells added, removed, moved
+     -
+     - 364, 0, 0
+   * - Nets rerouted
+     -
+     - 3,777
+
+Failed or unchecked
+-------------------
+
+- Sign-off of ECO 1 fails on slews over the limit (287 pins at ss) and loads (2 pins), and misses the goals ``cells_added`` and ``nets_rerouted``. All four stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
+- Layer RC and stage margins were not run on the ECO layout: they compare the stages from placement to routing, which an ECO build does not have. Global-route overflow was not measured again; the ECO routes incrementally on the frozen global routes.
+- The frozen run was made at ``b296b3e`` and the ECO's at ``f80ee77``; later commits change pending rows, documents and records, and no file that either build reads.
+- The held-wire attempts ran outside the make flow, from a copy of the stage script; only their logs' figures are given here.
+- The stage's own chain check was seen to fail once, when the walk along the chain followed buffers only and counted 582 registers on chain 6 instead of 1,143. ``make eco1-frozen-bench``, which passes only when the run of the change fails on the frozen RTL, was not tried on a bad input.
+- The bench's new frame kills the enable-inverted form of the keep mutant, which sign-off does not draw; sign-off's own keep mutant is equivalent at the ports, as before.
