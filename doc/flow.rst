@@ -843,7 +843,7 @@ Stage
 - The last stage of the move, where the patch points lie, has almost no free site: 12% of the area within 50 um of a patch point is fill, in gaps of one to eight sites. The multiplexers and the two selects are placed first, at the middle of the frozen cells of their nets, and still land up to 136 um away. The 32 registers of the arrived endpoint, whose paths have most of a cycle to spare, then go to the nearest 40 um bin that keeps a fifth of its area free, their hold multiplexers by the frozen cells that feed them, so that the long wire has a new driver, and the five ``no_die`` registers, whose enables come late, beside their siblings. Frozen cells are locked while the rows are legalized, so none moves.
 - Each new register takes the clock leaf of the nearest frozen register that has its sibling's clock source (a clock gate, or the root), so no leaf wire runs far. The tree's cells are those of release 1.2.
 - The new registers join the scan chain of the nearest frozen link, in nearest-neighbour order. The stage writes the new chain table and fails unless the grown chain, followed from its scan input, holds its old length plus 37.
-- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths. In the release run it added 121 buffers, which legalization put where rows had room; they drive 88 of the 91 nets that sign-off finds over a limit, so this repair should size cells only (an open item).
+- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths. In the release run it added 121 buffers, which legalization put where rows had room; they drive 88 of the 91 nets that sign-off finds over a limit. A trial without this repair left as many pins over a limit after the first round below (293) and missed hold by 0.19 ns, so the cause is the distance itself: the change needs free sites near its nets (an open item).
 - Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes.
 - Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times.
 - Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to two rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8. A first build without these rounds left 390 slews, 85 loads and 78 antenna nets over at sign-off, all on long nets of the change. Buffers are not added after routing: in a trial every row near the change was full by then, legalization put them up to 2 mm from their nets, and the pins over a limit went 485, 257, 361 in three rounds.

@@ -71,6 +71,10 @@ Every attempt below reached a routed layout; each was judged at the ECO stage's 
      - As 5, hold logic of the arrived endpoint by the frozen cells that feed it
      - As 6, limit rounds with the strongest cell alone, no buffers after routing
      - Pins over a limit 485 and 294; no router or antenna violation. Release run below
+   * - 8 (trial, after the release)
+     - As 7
+     - As 7, without the repair on placement estimates before routing
+     - Pins over a limit 493 and 293; setup +0.26 ns and hold -0.19 ns on the router's estimate; not taken further
 
 Nets rerouted
 -------------
@@ -126,7 +130,11 @@ From a fresh clone (``/work/rel13`` beside the project, ``build`` linked to an e
      PASS  record       18 of 18 items passed, 0 s
      SIGNOFF FAIL trace_renderer-eco1 (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
 
-- ``signoff run signoff/trace_renderer_eco1.toml`` once more in the same clone, with the pending rows read from the start: see the README for its verdict.
+- ``signoff run signoff/trace_renderer_eco1.toml`` once more in the same clone, with the pending rows read from the start: SIGNOFF OPEN in 15 minutes.
+
+  .. code-block:: text
+
+     SIGNOFF OPEN trace_renderer-eco1 (not signed off): 29 passed; open: electrical, goals; not applicable: rebuilt, levels, faults
 
 The stage's own log, from the release run:
 
@@ -147,7 +155,9 @@ The stage's own log, from the release run:
    ECO detailed violations 0
 
 Of the 91 nets over a limit at sign-off, 88 are driven by the 121 buffers that repair on placement estimates added before routing (``load_slew*``): legalization put them where rows had room, and their nets span 1.5 to 1.9 mm.
-The next step is to let that repair only size, or to place its buffers with the multiplexers before the registers take the nearer sites.
+A trial of the released stage without that repair (after the release run, outside the make flow) reached the same count after the first limit round, 293 pins against 294, and ended with setup +0.26 ns and hold -0.19 ns on the router's estimate.
+So the buffers are not the cause: the nets are long because every new cell and buffer stands where rows had room.
+Closing the slews needs free sites near the change: moving frozen cells, which the frozen table forbids, or, for later ECOs, spare cells placed in the frozen design.
 
 Bench on the frozen design
 --------------------------
