@@ -136,12 +136,12 @@ foreach inst $new_cells {
 
 # PLACEMENT
 # The move's last stage, where the patch points lie, has almost no free site. The multiplexers
-# go there first, at the middle of the frozen cells of their net. The registers of the arrived
-# endpoint, whose paths have most of a cycle to spare, then go to the nearest part of the core
-# with room, so that they don't push the multiplexers away, and their hold multiplexers beside
-# the frozen cells that feed them, so that the long wire has a new driver. The no_die registers
-# stay beside their siblings, since their enables come late in the cycle. Frozen cells stay
-# locked throughout.
+# go to the middle of the frozen cells of their net. The registers of the arrived
+# endpoint, whose paths have most of a cycle to spare, go to the nearest part of the core with
+# room, so that they don't push the multiplexers away, and their hold multiplexers to the middle
+# of the cells they connect. The no_die registers stay beside their siblings, since their enables
+# come late in the cycle. All new cells are legalized at once with the frozen cells locked: a
+# legalization with some new cells still unplaced put those in the core's corner.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 foreach inst $old_cells {
   $inst setPlacementStatus LOCKED
@@ -159,7 +159,7 @@ proc frozen_middle {inst} {
     }
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {$cell eq $inst || ([lsearch -exact $new_cells $cell] >= 0 && [$cell getPlacementStatus] ne "LOCKED")} {
+      if {$cell eq $inst || ![$cell isPlaced] || [lsearch -exact $new_cells $cell] >= 0} {
         continue
       }
       lassign [$cell getLocation] x y
@@ -190,10 +190,6 @@ foreach inst $patch_cells {
   }
   $inst setLocation {*}$middle
   $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $patch_cells {
-  $inst setPlacementStatus LOCKED
 }
 
 # Free area in bins of 40 um, from the rows less the cells and macros on them
@@ -274,7 +270,7 @@ while {[llength $unplaced]} {
       }
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {$cell eq $inst || [lsearch -exact $unplaced $cell] >= 0} {
+        if {$cell eq $inst || ![$cell isPlaced]} {
           continue
         }
         lassign [$cell getLocation] x y
@@ -301,9 +297,6 @@ while {[llength $unplaced]} {
   set unplaced $waiting
 }
 detailed_placement
-foreach inst $patch_cells {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Each new register takes the clock leaf of the nearest frozen register that the same clock
