@@ -840,13 +840,13 @@ Stage
 
 - Fill comes out. Its names follow its place (``FILLER_row_site``), so when the final stage fills again only the fill of the sites that the new cells take changes, and sign-off counts no fill as removed.
 - The edits are applied. Each new register takes the scan enable of its sibling, the frozen register of the same stage that the RTL loads with it.
-- The last stage of the move, where the patch points lie, has almost no free site: 12% of the area within 50 um of a patch point is fill, in gaps of one to eight sites. The multiplexers and the two selects are placed first, at the middle of the frozen cells of their nets, and still land up to 136 um away. The 32 registers of the arrived endpoint, whose paths have most of a cycle to spare, then go to the nearest 40 um bin that keeps a fifth of its area free, their hold multiplexers by the frozen cells that feed them, so that the long wire has a new driver, and the five ``no_die`` registers, whose enables come late, beside their siblings. Frozen cells are locked while the rows are legalized, so none moves.
+- The last stage of the move, where the patch points lie, has almost no free site: 12% of the area within 50 um of a patch point is fill, in gaps of one to eight sites. The multiplexers and the two selects go to the middle of the frozen cells of their nets, the 32 registers of the arrived endpoint, whose paths have most of a cycle to spare, to the nearest 40 um bin that keeps a fifth of its area free, the five ``no_die`` registers, whose enables come late, beside their siblings, and the hold logic to the middle of the cells it connects. All new cells are then legalized in one pass with the frozen cells locked, so none of those moves; new cells land up to 146 um from their targets. An earlier version legalized the multiplexers first, and that pass also placed the still unplaced hold logic, in the core's corner (run record "Release 1.3 (ECO 1)").
 - Each new register takes the clock leaf of the nearest frozen register that has its sibling's clock source (a clock gate, or the root), so no leaf wire runs far. The tree's cells are those of release 1.2.
 - The new registers join the scan chain of the nearest frozen link, in nearest-neighbour order. The stage writes the new chain table and fails unless the grown chain, followed from its scan input, holds its old length plus 37.
-- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths. In the release run it added 121 buffers, which legalization put where rows had room; they drive 88 of the 91 nets that sign-off finds over a limit. A trial without this repair left as many pins over a limit after the first round below (293) and missed hold by 0.19 ns, so the cause is the distance itself: the change needs free sites near its nets (an open item).
+- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths (3 buffers in the release run).
 - Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes.
 - Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times.
-- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to two rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8. A first build without these rounds left 390 slews, 85 loads and 78 antenna nets over at sign-off, all on long nets of the change. Buffers are not added after routing: in a trial every row near the change was full by then, legalization put them up to 2 mm from their nets, and the pins over a limit went 485, 257, 361 in three rounds.
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to two rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8. Frozen drivers keep their cells, since a larger cell no longer fits its place. Buffers are not added after routing: in a trial every row near the change was full by then, legalization put them up to 2 mm from their nets, and the pins over a limit went 485, 257, 361 in three rounds. In the release run 175 pins were over before the rounds and 119 after, all on nets of frozen drivers whose loads now include a distant patch multiplexer (an open item).
 - Antennas are repaired on the detailed routes and routed again, up to three times.
 - The stage fails if the router ends with any violation.
 
@@ -855,7 +855,7 @@ The database then takes the place of the limits stage, and the frozen build's fi
 Targets
 ~~~~~~~
 
-The ECO's goals in its configuration follow from the size of the change, 113 cells of edits and 356 nets whose pins they change:
+The ECO's goals in its configuration follow from the size of the change, 113 cells of edits and the nets whose pins they change (239 to 358 in the runs, with the repair's buffers):
 
 .. list-table::
    :header-rows: 1
@@ -874,9 +874,9 @@ The ECO's goals in its configuration follow from the size of the change, 113 cel
      - Frozen cells are locked while the rows are legalized
    * - ``nets_rerouted``
      - 600
-     - The 356 touched nets, and those of the rounds on violations, limits and antennas
+     - The touched nets, and those of the rounds on violations, limits and antennas
 
-The release run missed two of them: 364 cells were added, for the buffers of the repair before routing, and 3,777 nets were rerouted, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and both stand in ``signoff/pending``.
+The release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
 
 Scripts that apply
 ~~~~~~~~~~~~~~~~~~

@@ -446,6 +446,7 @@ For the chip it changes only this:
 
 - Ports, pins, pin order, outline and the met5 supply pins are those of release 1.2, and so are the places of every frozen cell and the clock tree's cells. Sign-off's frozen check holds all of these.
 - Cells are added in and around fetch, in free sites where fill stood: the 113 cells of the change and the buffers and stronger cells of its repair. No frozen cell moves.
-- Chain 6 grows by the 37 new flip-flops, from 1,106 to 1,143. The other chains keep their lengths (1,106 to 1,107 on ``clk`` and 158 on ``ring_clk``), and the scan flush passes on all nine chains of ECO 1's final netlist.
+- Chain 5 grows by the 37 new flip-flops, from 1,107 to 1,144. The other chains keep their lengths (1,106 to 1,107 on ``clk`` and 158 on ``ring_clk``), and the scan flush passes on all nine chains of ECO 1's final netlist.
 - The new registers hang on existing clock leaves, so the tree gains 37 sinks and no buffer.
-- ECO 1 has open items at its sign-off: slews over the limit on long nets of the change, and the count of rerouted nets (run record "Release 1.3 (ECO 1)"). Its timing at the ports is that of release 1.2 within the figures that the run record lists.
+- ECO 1 has open items at its sign-off: slews over the limit on nets of the change, one SRAM input (``csb1`` of the correction table) over its 0.5 ns, and the count of rerouted nets (run record "Release 1.3 (ECO 1)").
+- Clock and ports, from the release run on sign-off's parasitics at ss: insertion 3.035 ns and skew 0.256 ns (release 1.2: 3.034 and 0.255 ns), port skew 0.086 ns (0.089), setup slack +1.311 ns (+1.314), power on the workload 126.1 mW (125.9). The stream ports pass against the neighbours at ss, tt and ff.

@@ -496,11 +496,20 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.3 (ECO 1)
-   * - ECO 1 release, commit f80ee77 from a fresh clone
+   * - ECO 1 first release, commit f80ee77 from a fresh clone (hold logic in the core's corner)
      - final, sign-off
      - +0.41 (sign-off +0.42)
      - 0
      - +0.15 (sign-off +0.14 at ff)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1 second release, commit e738368 in the same clone
+     - final, sign-off
+     - +1.17 (sign-off +1.31)
+     - 0
+     - +0.14 (sign-off +0.13 at ff)
      - not measured
      - 0
      - 3.50

@@ -67,30 +67,34 @@ Every attempt below reached a routed layout; each was judged at the ECO stage's 
      - As 5
      - Rounds on violations after every routing; limit rounds with the family's strongest cell and buffers, also on frozen nets that detours lengthened
      - Pins over a limit 485, 257, 361: buffers added after routing were legalized up to 2 mm from their nets; stopped
-   * - 7 (release)
+   * - 7 (first release)
      - As 5, hold logic of the arrived endpoint by the frozen cells that feed it
      - As 6, limit rounds with the strongest cell alone, no buffers after routing
      - Pins over a limit 485 and 294; no router or antenna violation. Release run below
-   * - 8 (trial, after the release)
+   * - 8 (trial)
      - As 7
      - As 7, without the repair on placement estimates before routing
      - Pins over a limit 493 and 293; setup +0.26 ns and hold -0.19 ns on the router's estimate; not taken further
+   * - 9 (second release)
+     - As 7, all new cells legalized in one pass
+     - As 7
+     - Pins over a limit 175 and 119; sign-off below
 
 Nets rerouted
 -------------
 
 The router takes up and moves neighbouring wires to make room.
-In attempt 4, 2,337 frozen nets changed their wires, 66 of them clock nets, besides 259 new nets, against 356 nets whose pins the change touched; the release layout, with its limit rounds, has 3,777 rerouted nets and 2,960,123 um of wire against release 1.2's 2,685,026 um.
+In attempt 4, 2,337 frozen nets changed their wires, 66 of them clock nets, besides 259 new nets, against 356 nets whose pins the change touched; the first release layout has 3,777 rerouted nets and 2,960,123 um of wire, the second 1,627 and 2,720,034 um, against release 1.2's 2,685,026 um.
 We tried to hold the frozen wires:
 
 - Frozen nets with wires within 30 um of a touched net (39,531) were made special for the detailed routing, with their shapes as special wires, and given their wires back afterwards. The router then found no access to 129 pins of the new cells, shut in by the held wires over the sites that fill had left.
 - Nets with a shape over a new cell were left free (561): 15 pins, of repair buffers, still had no access.
 - Nets over any added cell were left free (1,370): the router ended at 339 violations after 24 iterations, and the global routing of the first round on them stopped on congestion (GRT-0232).
 
-So the goal ``nets_rerouted`` stands in ``signoff/pending`` with the release run's figure and this cause.
+So the goal ``nets_rerouted`` stands in ``signoff/pending`` with the second release run's figure and this cause.
 
-Release run
------------
+First release run
+-----------------
 
 From a fresh clone (``/work/rel13`` beside the project, ``build`` linked to an empty folder), at the default ``THREADS=8``:
 
@@ -154,10 +158,51 @@ The stage's own log, from the release run:
    ECO antenna round 1: 0 nets over the antenna rules
    ECO detailed violations 0
 
-Of the 91 nets over a limit at sign-off, 88 are driven by the 121 buffers that repair on placement estimates added before routing (``load_slew*``): legalization put them where rows had room, and their nets span 1.5 to 1.9 mm.
-A trial of the released stage without that repair (after the release run, outside the make flow) reached the same count after the first limit round, 293 pins against 294, and ended with setup +0.26 ns and hold -0.19 ns on the router's estimate.
-So the buffers are not the cause: the nets are long because every new cell and buffer stands where rows had room.
-Closing the slews needs free sites near the change: moving frozen cells, which the frozen table forbids, or, for later ECOs, spare cells placed in the frozen design.
+The corner placement
+--------------------
+
+Of the 91 nets over a limit at that sign-off, 88 were driven by the 121 buffers that repair on placement estimates added before routing, and their nets spanned 1.5 to 1.9 mm.
+A trial without that repair (attempt 8) left as many pins over, so we looked at the cells: the 32 hold multiplexers of the arrived endpoint stood in the core's lower left corner, at x and y under 60 um, 1.5 to 1.9 mm from the fetch unit.
+From attempt 3 on, the stage legalized the patch multiplexers first, with the registers and their hold logic not yet placed; that pass placed them as well, where it found room near the origin, and the later pass saw them as placed and left them there.
+The registers themselves were given their places afterwards, which is why only the hold logic was lost.
+So attempts 3 to 8 carried the fault, and the slews, the added buffers and part of the rerouted nets of the first release run came from it.
+The stage now places every new cell first and legalizes them all in one pass (commit ``e738368``).
+
+Second release run
+------------------
+
+In the same clone, at commit ``e738368``:
+
+- ``make signoff-eco1-record``: 35 minutes with the ECO stage, final stage and views built again. 28 checks passed; the goals check failed only because the pending row for ``cells_added`` had nothing left under it (170 cells added), and electrical stood open. The project's scripts on the ECO layout pass for the scan flush (chain 5 grows from 1,107 to 1,144), the smoke run on the final netlist, the clock on sign-off's parasitics (insertion 3.035 ns, skew 0.256 ns at ss) and the ports against the neighbours at ss, tt and ff, and fail for the SRAM input slew: ``csb1`` of the correction table reads 0.608 ns against 0.5 ns, one pin of 529. That net is frozen and its driver too; the ECO rerouted it among the neighbours.
+- With the pending rows brought up to date (``cells_added`` removed), ``signoff run signoff/trace_renderer_eco1.toml --record`` and then ``--release``: see the README for their verdicts.
+
+.. code-block:: text
+
+   ECO cells added: 113
+   [WARNING DPL-9537] On the routed layout 88 cell(s) moved over 12 rows, eco1_take_mux_12 by 146.1 um
+   ECO scan: chain 5 grows by 37 to 1144 registers
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   ECO nets routed again: 239
+   ECO first routing: routing ends with violations on 0 nets
+   ECO limits round 1: 175 pins over their slew or load limit
+   ECO limits round 1: 10 new drivers take a stronger cell; pins on nets of frozen drivers: 131
+   ECO limits round 2: 119 pins over their slew or load limit
+   ECO limits round 2: 0 new drivers take a stronger cell; pins on nets of frozen drivers: 119
+   ECO antenna round 1: 6 nets over the antenna rules
+   ECO antenna round 2: 0 nets over the antenna rules
+   ECO detailed violations 0
+
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 118 pins over; worst u_fetch._3751_/A2 2.154 ns (at most 1) [open: ...]
+         fail capacitance/func/ss_100C_1v60: 3 pins over; worst load_slew5315/X 117.6 fF (at most 81.49) [open: ...]
+         fail slew/func/tt_025C_1v80: 7 pins over; worst u_fetch._3751_/A2 1.219 ns (at most 1) [open: ...]
+   FAIL  goals        6 of 8 items passed
+         fail pending/cells_added: nothing fails under the pending row trace_renderer-eco1:goals:cells_added: remove the row
+         fail nets_rerouted: 1627 (at most 600) [open: ...]
+
+The 118 slews are on nets of frozen drivers whose loads now include a patch multiplexer that legalization put up to 146 um away: every row near the patch points is full.
+A frozen driver keeps its cell, since a larger one no longer fits its place, and buffers added after routing were legalized as far as the multiplexers.
+Closing them needs free sites near the patch points, which means moving frozen cells or, for later ECOs, spare cells placed in the frozen design.
 
 Bench on the frozen design
 --------------------------
@@ -180,47 +225,61 @@ Before and after
 
    * - Figure (sign-off)
      - Release 1.2
-     - ECO 1
+     - ECO 1, first release run
+     - ECO 1, second release run
    * - Setup slack at ss
      - +1.314 ns
      - +0.418 ns
+     - +1.311 ns
    * - Hold slack at ff
      - +0.150 ns
      - +0.136 ns
+     - +0.134 ns
    * - Registers
      - 9,009
+     - 9,046
      - 9,046
    * - Cell area
      - 506,110 um2
      - 511,033 um2
+     - 508,240 um2
    * - Wire length
      - 2,685,026 um
      - 2,960,123 um
+     - 2,720,034 um
    * - Clock skew (sign-off)
      - 0.243 ns
      - 0.268 ns
+     - 0.244 ns
    * - Clock slew at register pins, tt
      - 118 ps
      - 123 ps
+     - 118 ps
    * - Power on the workload
      - 125.9 mW
      - 126.3 mW
+     - 126.1 mW
    * - Pins over a slew limit at ss
      - 0
      - 287
+     - 118
    * - Cells added, removed, moved
      -
      - 364, 0, 0
+     - 170, 0, 0
    * - Nets rerouted
      -
      - 3,777
+     - 1,627
 
 Failed or unchecked
 -------------------
 
-- Sign-off of ECO 1 fails on slews over the limit (287 pins at ss) and loads (2 pins), and misses the goals ``cells_added`` and ``nets_rerouted``. All four stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
+- Sign-off of ECO 1 is open on slews over the limit (118 pins at ss, 7 at tt) and loads (3 pins), and on the goal ``nets_rerouted``; both stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
+- The project's SRAM input slew script fails on the ECO layout: ``csb1`` of the correction table at 0.608 ns against 0.5 ns, a frozen net that the ECO's routing moved. It stands in ``signoff/pending`` as a project row.
 - Layer RC and stage margins were not run on the ECO layout: they compare the stages from placement to routing, which an ECO build does not have. Global-route overflow was not measured again; the ECO routes incrementally on the frozen global routes.
-- The frozen run was made at ``b296b3e`` and the ECO's at ``f80ee77``; later commits change pending rows, documents and records, and no file that either build reads.
+- The frozen run was made at ``b296b3e``, the ECO's first release run at ``f80ee77`` and its second at ``e738368``; later commits change pending rows, documents and records, and no file that either build reads.
+- Attempts 3 to 8 carried the corner placement of the hold logic, so their figures (and the conclusions drawn from attempt 8) mix its effect with that of the crowded rows.
 - The held-wire attempts ran outside the make flow, from a copy of the stage script; only their logs' figures are given here.
 - The stage's own chain check was seen to fail once, when the walk along the chain followed buffers only and counted 582 registers on chain 6 instead of 1,143. ``make eco1-frozen-bench``, which passes only when the run of the change fails on the frozen RTL, was not tried on a bad input.
 - The bench's new frame kills the enable-inverted form of the keep mutant, which sign-off does not draw; sign-off's own keep mutant is equivalent at the ports, as before.
