@@ -174,7 +174,16 @@ Second release run
 In the same clone, at commit ``e738368``:
 
 - ``make signoff-eco1-record``: 35 minutes with the ECO stage, final stage and views built again. 28 checks passed; the goals check failed only because the pending row for ``cells_added`` had nothing left under it (170 cells added), and electrical stood open. The project's scripts on the ECO layout pass for the scan flush (chain 5 grows from 1,107 to 1,144), the smoke run on the final netlist, the clock on sign-off's parasitics (insertion 3.035 ns, skew 0.256 ns at ss) and the ports against the neighbours at ss, tt and ff, and fail for the SRAM input slew: ``csb1`` of the correction table reads 0.608 ns against 0.5 ns, one pin of 529. That net is frozen and its driver too; the ECO rerouted it among the neighbours.
-- With the pending rows brought up to date (``cells_added`` removed), ``signoff run signoff/trace_renderer_eco1.toml --record`` and then ``--release``: see the README for their verdicts.
+- With the pending rows brought up to date (``cells_added`` removed), at commit ``5e662e6``, ``signoff run signoff/trace_renderer_eco1.toml --record``: SIGNOFF OPEN in 17 minutes, and the record that ``runs/signoff.csv`` holds.
+
+  .. code-block:: text
+
+     OPEN  electrical   13 of 19 items passed, 142 s
+     PASS  lvs          218 of 218 items passed, 981 s
+     OPEN  goals        6 of 7 items passed, 0 s
+     SIGNOFF OPEN trace_renderer-eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
+
+- Then ``--release`` in the same clone: see the README for its verdict.
 
 .. code-block:: text
 

@@ -248,8 +248,8 @@ The tt views were built but not read back.
 ECO 1 layout
 ------------
 
-``make ECO=eco1 views`` built the ECO's views in the release run's clone (``build/eco1/views``), and ``make -k ECO=eco1 views-check`` read them back in 3 minutes:
+``make ECO=eco1 views`` built the ECO's views in the release runs' clone (``build/eco1/views``), and ``make -k ECO=eco1 views-check`` read them back, in 3 minutes, on the first release layout (``f80ee77``) and again on the second (``e738368``), with the same result:
 
-- The abstract alone with the kit's technology LEF: pins 42 on the south edge (met2), 73 east and 75 west (met3), 54 met5 straps for each supply, as in release 1.2.
+- The abstract alone with the kit's technology LEF: pins 42 on the south edge (met2), 73 east and 75 west (met3), 54 met5 straps for each supply, 2378.60 by 1488.12 um, as in release 1.2.
 - The standalone SDCs against the source constraints: 0.0 ps of difference on every port, in both modes at ss and ff.
-- The timing models against the flat block: setup within 11.1 ps at ss and 2.5 ps at ff on every port but ``rst_n`` and ``ring_rst_n``, hold within 4.5 and 1.5 ps; the two reset ports differ by up to 2.1 ns at ss, since a Liberty model cannot carry their maximum-delay bound, so the target exits non-zero as for release 1.2.
+- The timing models against the flat block: setup within 11.1 ps at ss and 2.5 ps at ff on every port but ``rst_n`` and ``ring_rst_n``, hold within 4.5 and 1.5 ps; the two reset ports differ by up to 1.9 ns at ss on the second layout, since a Liberty model cannot carry their maximum-delay bound, so the target exits non-zero as for release 1.2.
