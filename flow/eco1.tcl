@@ -488,6 +488,174 @@ foreach row $rows {
   }
 }
 
+# FROZEN DRIVERS OF DISTANT NEW LOADS
+# A frozen driver was sized for its frozen loads, and its net now also reaches new cells in
+# the bins with room. Each of the 32 registers of the move (sdfxtp_1 and _2) feeds the next-state
+# gate of its done_own register, 150 to 290 um away; in the second release layout 82 of the 118
+# pins over the slew limit lay on 14 of those nets. Each net whose new loads lie farther than
+# $eco_reach um from its frozen driver gets a buffer in the free gap nearest the driver, and the
+# new loads move to the buffer's output. The gaps are the sites that fill left, one to eight sites
+# wide near the change, so the buffer is the strongest that fits there: buf_4 (6 sites), or buf_2
+# (4) where that is 10 um nearer. The buffers keep their cells, which fill their gaps; repair may
+# buffer their nets.
+set eco_reach 100
+set eco_near_limit 30
+proc free_gaps {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] {}]
+  }
+  set ys [lsort -integer [dict keys $rows]]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pad [expr {[[$inst getMaster] getName] eq $::tie_cell ? $site_width : 0}]
+    foreach y $ys {
+      if {$y >= [$box yMax]} {
+        break
+      }
+      set entry [dict get $rows $y]
+      set row_box [[lindex $entry 0] getBBox]
+      if {[$row_box yMax] <= [$box yMin]} {
+        continue
+      }
+      lset entry 3 [concat [lindex $entry 3] [list [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]]]
+      dict set rows $y $entry
+    }
+  }
+  set gaps {}
+  dict for {y entry} $rows {
+    lassign $entry row x_min x_max taken
+    set site [[$row getSite] getWidth]
+    set x $x_min
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span from to
+      if {$from > $x} {
+        lappend gaps [list $row $y $x $from $site]
+      }
+      set x [expr {max($x, $to)}]
+    }
+    if {$x < $x_max} {
+      lappend gaps [list $row $y $x $x_max $site]
+    }
+  }
+  return $gaps
+}
+
+set frozen_names {}
+foreach inst $old_cells {
+  dict set frozen_names [$inst getName] 1
+}
+set near_count 0
+set near_buffers {}
+set near_masters [list [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]]
+
+# A buffer in the free gap nearest the driver of a net, which takes over the loads given; none if
+# no gap lies within the distance given (in um). The stronger buffer is taken unless a gap for the
+# weaker one is 10 um nearer.
+proc near_buffer {net terms limit} {
+  global gaps near_count near_buffers near_masters new_cells micron
+  set block [ord::get_db_block]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost 1e30
+  set index 0
+  foreach gap $gaps {
+    lassign $gap row y from to site
+    set width [expr {$to - $from}]
+    foreach master $near_masters penalty [list 0 [expr {10 * $micron}]] {
+      if {[$master getWidth] > $width} {
+        continue
+      }
+      set x [expr {min(max($dx - [$master getWidth] / 2, $from), $to - [$master getWidth])}]
+      set x [expr {$from + (($x - $from) / $site) * $site}]
+      set cost [expr {abs($x + [$master getWidth] / 2 - $dx) + abs($y + [$master getHeight] / 2 - $dy) + $penalty}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $index $master $x]
+      }
+    }
+    incr index
+  }
+  if {$best eq "" || $best_cost > $limit * $micron} {
+    return ""
+  }
+  lassign $best index master x
+  lassign [lindex $gaps $index] row y from to site
+  set name eco1_near_$near_count
+  set out [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  foreach term $terms {
+    $term disconnect
+    $term connect $out
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend near_buffers $buffer
+  # The gap keeps what is left on either side
+  set left [list $row $y $from $x $site]
+  set right [list $row $y [expr {$x + [$master getWidth]}] $to $site]
+  set gaps [lreplace $gaps $index $index $left $right]
+  puts [format "ECO near buffer %s %s on %s: %d loads, %.1f um from the driver" $name \
+    [$master getName] [$net getName] [llength $terms] [expr {$best_cost / double($micron)}]]
+  incr near_count
+  return $buffer
+}
+
+set gaps [free_gaps]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![dict exists $frozen_names [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set reach 0
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || [dict exists $frozen_names [$inst getName]]} {
+      continue
+    }
+    lappend far $term
+    lassign [$inst getLocation] x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {![llength $far] || $reach < $eco_reach * $micron} {
+    continue
+  }
+  if {[near_buffer $net $far 1e6] eq ""} {
+    error "ECO: no free gap for a buffer on [$net getName]"
+  }
+}
+puts "ECO near buffers: $near_count"
+detailed_placement
+check_placement -verbose
+
 # REPAIR OF THE TOUCHED PATHS
 # Frozen cells and nets are held, so repair can only size and buffer what the ECO added.
 set touched_nets {}
@@ -502,7 +670,9 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-foreach inst $old_cells {
+# The buffers beside frozen drivers keep their cells, which fill their gaps: repair may buffer
+# their nets.
+foreach inst [concat $old_cells $near_buffers] {
   $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
@@ -517,6 +687,8 @@ foreach inst $old_cells {
 detailed_placement
 foreach inst $old_cells {
   $inst setPlacementStatus PLACED
+}
+foreach inst [concat $old_cells $near_buffers] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
@@ -540,12 +712,34 @@ foreach net [$block getNets] {
 }
 puts "ECO nets routed again: $rerouted"
 global_route -end_incremental
-repair_antennas -ratio_margin 30
+
+# ANTENNA REPAIR AT NO MARGIN
+# Sign-off judges the antenna rules at no margin, and the frozen layout passes them so. The
+# frozen flow repairs with a ratio margin of 30% on global routes; on the frozen layout unchanged,
+# that margin finds 467 nets between 70% and 100% of their ratio and gives 413 of them metal
+# bridges and 172 diodes or load gates, so that they are routed again and their cells legalized
+# where rows have room, up to 500 um away in a trial of this stage. Diodes alone, on the ECO's
+# nets alone, went the same way: 126 diodes, up to 34 on one net, legalized up to 700 um from
+# it. So the stage repairs at no margin, which finds only nets over the rules: the ECO's.
+repair_antennas -ratio_margin 0
 
 # Every detailed routing of the stage goes through route_clean. The new cells sit in the crowded
 # last stage of the move, where the router ended passes with a few shorts that it traded back and
 # forth past about 20 iterations. Each pass is cut there, and the nets of its violations are
-# taken up and routed again from new global routes, up to four times.
+# taken up and routed again from new global routes, up to four times. A router that cures antenna
+# violations at the end of a route may add repeaters and load gates, which legalization put up to
+# 500 um from their nets in a trial, since every row near the change is full: the tool hooks may
+# give the routing options that keep it to metal bridges (eco_route_options), and the antenna
+# rounds below add diodes where bridges are not enough.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+proc route_options {} {
+  if {[llength [info procs eco_route_options]]} {
+    return [eco_route_options]
+  }
+  return {}
+}
 set route_iterations 24
 proc violation_nets {report} {
   set nets {}
@@ -571,7 +765,7 @@ proc route_clean {label} {
   set block [ord::get_db_block]
   set report $layout_dir/eco1_violations.rpt
   file delete $report
-  detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1 {*}[route_options]
   for {set round 1} {$round <= 4} {incr round} {
     set nets [violation_nets $report]
     if {![llength $nets]} {
@@ -587,7 +781,7 @@ proc route_clean {label} {
     puts "ECO $label, round $round: [llength $nets] nets of violations routed again"
     global_route -end_incremental -allow_congestion
     file delete $report
-    detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1 {*}[route_options]
   }
   set count [llength [violation_nets $report]]
   puts "ECO $label: routing ends with violations on $count nets"
@@ -597,11 +791,13 @@ proc route_clean {label} {
 route_clean "first routing"
 
 # LIMITS ON OPENROAD'S EXTRACTION
-# The new cells stand up to 136 um from the nets they join, where rows had room, and routes
-# there detour. Each round reads OpenROAD's extraction, which sign-off reads, and gives every new
-# driver of a net over its slew or load limit its family's strongest cell, up to size 8. Buffers
-# are not added: in a trial, every row near the change was full by then, and legalization put the
-# buffers up to 2 mm from their nets.
+# The new cells stand up to 146 um from the nets they join, where rows had room, and routes
+# there detour, frozen nets among them. Each of up to three rounds reads OpenROAD's extraction,
+# which sign-off reads, and gives every new driver of a net over its slew or load limit its
+# family's strongest cell, up to size 8, but for the buffers beside frozen drivers, whose gaps take
+# no larger cell. A frozen driver over a limit gets a buffer in a free gap beside it. Buffers are
+# not placed by repair: in a trial, legalization put them up to 2 mm from their nets, since every
+# row near the change is full.
 proc extract_by_openroad {} {
   global layout_dir corners corner_name corner_rcx corner_layer_rc
   write_def $layout_dir/eco1_round.def
@@ -642,7 +838,7 @@ set old_names {}
 foreach inst $old_cells {
   dict set old_names [$inst getName] 1
 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   extract_by_openroad
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -654,6 +850,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set drivers {}
   set frozen 0
+  set frozen_nets {}
   foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
     if {[llength [get_ports -quiet $pin_name]]} {
       continue
@@ -663,7 +860,8 @@ for {set round 1} {$round <= 2} {incr round} {
       if {[$term isOutputSignal]} {
         if {[dict exists $old_names [[$term getInst] getName]]} {
           incr frozen
-        } else {
+          dict set frozen_nets [$net getName] $net
+        } elseif {[lsearch -exact $near_buffers [$term getInst]] < 0} {
           dict set drivers [[$term getInst] getName] [$term getInst]
         }
       }
@@ -690,7 +888,29 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   puts "ECO limits round $round: [llength $moving] new drivers take a stronger cell; pins on nets of frozen drivers: $frozen"
-  if {![llength $moving]} {
+  # A frozen driver can't take a larger cell in its place, so its net gets a buffer in a free
+  # gap within $eco_near_limit um of it, which takes over all its loads; clock nets, and nets
+  # that such a buffer already drives, are left.
+  set gaps [free_gaps]
+  set buffered 0
+  dict for {name net} $frozen_nets {
+    set loads {}
+    set skip 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      if {[[$term getMTerm] getSigType] eq "CLOCK" || [lsearch -exact $near_buffers [$term getInst]] >= 0} {
+        set skip 1
+      }
+      lappend loads $term
+    }
+    if {!$skip && [llength $loads] && [near_buffer $net $loads $eco_near_limit] ne ""} {
+      incr buffered
+    }
+  }
+  puts "ECO limits round $round: [dict size $frozen_nets] nets of frozen drivers over a limit, $buffered of them buffered"
+  if {![llength $moving] && !$buffered} {
     break
   }
   global_route -start_incremental -allow_congestion
@@ -724,14 +944,14 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # ANTENNAS
 # Long new nets can break the antenna rules again after the rounds above: they are repaired on
-# the detailed routes and routed again, up to three times.
+# the detailed routes with diodes, which take two sites, and routed again, up to three times.
 for {set round 1} {$round <= 3} {incr round} {
   set faults [check_antennas]
   puts "ECO antenna round $round: $faults nets over the antenna rules"
   if {!$faults} {
     break
   }
-  repair_antennas -ratio_margin 30
+  repair_antennas -ratio_margin 0 -diode_only
   route_clean "antenna round $round"
 }
 
