@@ -461,7 +461,7 @@ def main():
         options = []
 
         # Single nets of the cone
-        for gate in cone:
+        for gate in sorted(cone):
             _, cell, pins, outputs = by_gate[gate]
             for pin in outputs:
                 for inverted in (False, True):
@@ -501,7 +501,7 @@ def main():
                                  for _, cell, pins, outputs in [by_gate[gate]]
                                  for pin in library[cell]['inputs'] if pin in pins
                                  and frozen.resolve(pins[pin]) in frozen_sources})
-            for net in near:
+            for net in sorted(near):
                 for condition in conditions:
                     for level in (True, False):
                         for inverted in (False, True):
@@ -514,7 +514,7 @@ def main():
         if fixed != targets:
             options = []
             # Pairs of pins on one gate, for a value that no net carries
-            for gate in cone:
+            for gate in sorted(cone):
                 _, cell, pins, outputs = by_gate[gate]
                 inputs = [pin for pin in library[cell]['inputs'] if pin in pins]
                 for first in range(len(inputs)):
