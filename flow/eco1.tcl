@@ -955,6 +955,17 @@ for {set round 1} {$round <= 3} {incr round} {
   route_clean "antenna round $round"
 }
 
+# LAST ROUTING
+# A limit round whose routing ends with violations is followed by a round that may route nothing
+# (no cell to size, no gap for a buffer): in the third release run 19 violations were left so.
+# Such violations are routed again here, up to twice.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  if {![llength [violation_nets $layout_dir/eco1_violations.rpt]]} {
+    break
+  }
+  route_clean "last routing, pass $pass"
+}
+
 # CHECKS
 report_worst_slack -max
 report_worst_slack -min
