@@ -808,6 +808,7 @@ The script instead looks in the frozen netlist for the point where the RTL makes
 30 of the 32 bits have one such net (25 of them carry the limited endpoint inverted). Bits 1 and 5 of x have none, because synthesis merged them into the multiplexers of the endpoint's two places, and need two nets each, of which those nearer the queue are taken only while ``done_die_end`` has one value.
 Each patch point gets a 2:1 multiplexer whose other input is the arrived endpoint (its complement from the flip-flop's second output where the net is inverted), and the loads of the frozen net move to it.
 The next-state logic of the new registers is copied from the new synthesis down to nets that both netlists share (40 gates).
+Candidates are tried in sorted order: an earlier version took them in the order of a set of names, which follows Python's string hashing, and two of four hash seeds tried gave the two multiplexers of bit 5 of x in the other order.
 
 .. list-table::
    :header-rows: 1
@@ -843,11 +844,13 @@ Stage
 - The last stage of the move, where the patch points lie, has almost no free site: 12% of the area within 50 um of a patch point is fill, in gaps of one to eight sites. The multiplexers and the two selects go to the middle of the frozen cells of their nets, the 32 registers of the arrived endpoint, whose paths have most of a cycle to spare, to the nearest 40 um bin that keeps a fifth of its area free, the five ``no_die`` registers, whose enables come late, beside their siblings, and the hold logic to the middle of the cells it connects. All new cells are then legalized in one pass with the frozen cells locked, so none of those moves; new cells land up to 146 um from their targets. An earlier version legalized the multiplexers first, and that pass also placed the still unplaced hold logic, in the core's corner (run record "Release 1.3 (ECO 1)").
 - Each new register takes the clock leaf of the nearest frozen register that has its sibling's clock source (a clock gate, or the root), so no leaf wire runs far. The tree's cells are those of release 1.2.
 - The new registers join the scan chain of the nearest frozen link, in nearest-neighbour order. The stage writes the new chain table and fails unless the grown chain, followed from its scan input, holds its old length plus 37.
-- Frozen cells and nets are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths (3 buffers in the release run).
-- Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes.
-- Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times.
-- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to two rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8. Frozen drivers keep their cells, since a larger cell no longer fits its place. Buffers are not added after routing: in a trial every row near the change was full by then, legalization put them up to 2 mm from their nets, and the pins over a limit went 485, 257, 361 in three rounds. In the release run 175 pins were over before the rounds and 119 after, all on nets of frozen drivers whose loads now include a distant patch multiplexer (an open item).
-- Antennas are repaired on the detailed routes and routed again, up to three times.
+- A frozen driver was sized for its frozen loads. Each of the move's 32 registers now also feeds the next-state gate of its ``done_own`` register, 150 to 290 um away in a bin with room, and those nets held most of the slews over the limit in the second release layout. So every net whose new loads lie over 100 um from its frozen driver gets a buffer in the free gap nearest the driver, which takes the new loads: buf_4 where six sites are free, buf_2 where only four are and that is 10 um nearer (40 buffers, 3 to 8 um from the move's registers, 111 um from the drivers of the two enables, since no site within 60 um of those is free). The buffers keep their cells, which fill their gaps.
+- Frozen cells and nets and those buffers are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths.
+- Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes at no ratio margin. Sign-off judges the antenna rules at no margin, and the frozen layout passes them so; the frozen flow's margin of 30% finds 467 frozen nets between 70% and 100% of their ratio, and repairing them, as earlier versions of the stage did, rerouted those nets and put repeaters, load gates and diodes up to 700 um from their nets.
+- Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times. The router cures antenna violations at the end of a route with metal bridges alone (an option that the tool hooks give, ``tools/``), since the repeaters and load gates of its own cure were legalized far from their nets.
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 13, 75, 24 and 15 pins were over before the rounds, none of them on nets of frozen drivers at the last; the 15 left lay on the nets of five of the buffers beside the move's registers, whose routes detour to about 400 fF (an open item).
+- Antennas are checked on the detailed routes, repaired with diodes alone at no margin and routed again, up to three times.
+- Violations that a limit round's routing leaves, when the next round finds nothing to size or buffer and routes nothing, are routed again, up to twice; the third release run's stage stopped on 19 such violations.
 - The stage fails if the router ends with any violation.
 
 The database then takes the place of the limits stage, and the frozen build's final stage fills, extracts and writes the netlist, DEF and GDS.
@@ -855,7 +858,7 @@ The database then takes the place of the limits stage, and the frozen build's fi
 Targets
 ~~~~~~~
 
-The ECO's goals in its configuration follow from the size of the change, 113 cells of edits and the nets whose pins they change (239 to 358 in the runs, with the repair's buffers):
+The ECO's goals in its configuration follow from the size of the change, 113 cells of edits and the nets whose pins they change (239 to 358 in the runs, with the repair's buffers; 278 with the buffers beside frozen drivers):
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +879,7 @@ The ECO's goals in its configuration follow from the size of the change, 113 cel
      - 600
      - The touched nets, and those of the rounds on violations, limits and antennas
 
-The release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
+The second release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, and 1,374 in attempt 13, whose antenna repair no longer took frozen nets, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
 
 Scripts that apply
 ~~~~~~~~~~~~~~~~~~

@@ -514,6 +514,24 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.3 (ECO 1)
+   * - ECO 1, attempts 12 and 13 (buffers beside frozen drivers, antenna repair at no margin; 13 with antenna cures by bridges alone)
+     - ECO stage, final; sign-off's electrical, goals, frozen, slack, antenna and routing checks
+     - +1.26, +1.26 (sign-off +1.30, +1.27)
+     - 0
+     - +0.13, +0.14 (sign-off +0.13, +0.14 at ff)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1 third release, commit 59f5b0e in the same clone
+     - ECO stage, stopped on 19 router violations
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 19
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -183,7 +183,17 @@ In the same clone, at commit ``e738368``:
      OPEN  goals        6 of 7 items passed, 0 s
      SIGNOFF OPEN trace_renderer-eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
 
-- Then ``--release`` in the same clone: see the README for its verdict.
+- Then ``--release``: the session that ran it ended before the run did, so it was run again in a later session, in the same clone brought to commit ``e46ed97`` (no file that the build reads changed since ``e738368``), with ``build`` linked to a new empty folder. ``make final`` (4 minutes) and ``make eco1`` (43 minutes, with another run sharing the machine) built the frozen and the ECO layouts again, and ``signoff run signoff/trace_renderer_eco1.toml --release`` gave SIGNOFF FAIL in 31 minutes, electrical and goals failing on the rows of ``signoff/pending`` and every other check passing, the record check among them (18 of 18 figures within 2% of the record, so the layout was built again to the same figures: 118 slews, 1,627 rerouted nets):
+
+  .. code-block:: text
+
+     FAIL  electrical   13 of 19 items passed, 206 s
+           fail slew/func/ss_100C_1v60: 118 pins over; worst u_fetch._3751_/A2 2.154 ns (at most 1), load_slew5315/X 2.153 ns (at most 1) [open: ...]
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst load_slew5315/X 117.6 fF (at most 81.49), u_fetch.sum_y[13]$_DFFE_PP_/Q 119 fF (at most 102.5) [open: ...]
+     FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1627 (at most 600) [open: ...]
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF FAIL trace_renderer-eco1 (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
 
 .. code-block:: text
 
@@ -209,9 +219,90 @@ In the same clone, at commit ``e738368``:
          fail pending/cells_added: nothing fails under the pending row trace_renderer-eco1:goals:cells_added: remove the row
          fail nets_rerouted: 1627 (at most 600) [open: ...]
 
-The 118 slews are on nets of frozen drivers whose loads now include a patch multiplexer that legalization put up to 146 um away: every row near the patch points is full.
-A frozen driver keeps its cell, since a larger one no longer fits its place, and buffers added after routing were legalized as far as the multiplexers.
-Closing them needs free sites near the patch points, which means moving frozen cells or, for later ECOs, spare cells placed in the frozen design.
+The 118 slews are on nets of frozen drivers.
+This record first laid them on nets that reach a distant patch multiplexer, and concluded that only free sites near the patch points could close them; the next section corrects that reading, and the attempts after it closed all but ten.
+
+The slews of the second release layout
+--------------------------------------
+
+The text above, and the pending row of that run, laid the 118 slews on nets that reach a distant patch multiplexer.
+A later look at the layout, built again from the same commit and read with sign-off's parasitics at ss (``report_check_types`` in OpenROAD, with the nets' drivers and loads listed by a script of the session), showed otherwise.
+Every pin over lies on one of 26 nets whose driver is frozen:
+
+- 14 nets of the move's registers (``move_x`` and ``move_y``, sdfxtp_1 and _2), 82 pins: each register now also feeds the next-state gate of the ``done_own`` register of its bit, which stands with that register in a bin with room, 150 to 290 um away.
+- 4 frozen buffers of the move's enables, 14 pins: their new loads were antenna repeaters, added by the stage's antenna repair and by the router's own antenna cure at the end of a route, and legalized at the core's west edge, 350 to 815 um away.
+- 8 frozen nets with no new load, 23 pins: their wires were moved by the router, and the detours took them over the limit (the worst pin, 2.154 ns, is one of them).
+
+The patch multiplexers' frozen nets, 35 to 75 um long, held none.
+The antenna repair needs a word of its own: the frozen flow repairs with a ratio margin of 30%, and on the frozen layout, unchanged, that margin finds 467 nets between 70% and 100% of their ratio and gives them 413 metal bridges and 172 diodes or load gates; at no margin it finds none.
+The stage repaired so on the whole layout, which also rerouted those nets.
+
+Attempts after the second release
+---------------------------------
+
+Each attempt below ran the ECO stage from the frozen database in the project's own make flow, with its stage script changed as listed, and was judged on the stage's log (pins over a limit on OpenROAD's extraction before each limit round) and, for 12 and 13, a sign-off run of the electrical, goals, frozen, slack, antenna and routing checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 10
+     - A buffer in the free gap nearest each frozen driver whose new loads lie over 100 um away, which takes those loads (40 buffers, buf_4, 3 to 8 um from the move's registers; 111 um from the drivers of the two enables, since no site within 60 um of them is free)
+     - 64 pins over before the first limit round (175 in the second release run), 25 of them on nets of frozen drivers; stopped for the next change
+   * - 11
+     - As 10, antenna repair on the ECO's nets alone, with diodes alone (other nets held do-not-touch), at the margin of 30%
+     - The antenna round added 126 diodes, up to 34 on one net, legalized up to 700 um away: slews up to 12 ns, setup -1.20 ns; stopped
+   * - 12
+     - As 10, antenna repair at no margin; in each of three limit rounds, a frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads
+     - Pins over 59, 43, 25 before the rounds; sign-off: 22 pins over at ss, 5 at tt, 2 over a load limit, setup +1.302 ns, hold +0.129 ns, 177 cells added, 1,434 nets rerouted; frozen, antenna and routing pass. The router's own antenna cure had added 3 repeaters and 4 load gates, legalized far away, which now made the worst nets
+   * - 13
+     - As 12, the router cures antenna violations with metal bridges alone, and the antenna rounds add diodes alone
+     - Pins over 75, 24, 15 before the rounds, none of them on nets of frozen drivers at the last; sign-off: 10 pins over at ss, 9 at tt, 5 over a load limit, all on the nets of five buffers beside the move's registers; setup +1.267 ns, hold +0.136 ns, 162 cells added, 1,374 nets rerouted; frozen, antenna and routing pass. Taken for the third release (commit ``59f5b0e``); its build folder had the two multiplexers of bit 5 of x in the other order (section Third release run)
+
+The five nets left run from buffers beside five of the move's registers to the next-state gates of their ``done_own`` registers, 236 to 288 um away, and their routes detour through the crowded last stage of the move to about 400 fF (the buffer's limit is 353 fF).
+Those buffers take no larger cell in their gaps; a second buffer halfway along each net, or the next-state gates placed nearer the move, are the next steps, and were not tried.
+Attempts 10 to 13 ran in this session's build folders, outside a fresh clone; 12 and 13 were judged by sign-off's checks named above, not by a whole run.
+
+Third release run
+-----------------
+
+Commit ``59f5b0e`` (the stage of attempt 13, with the router's option given by the tool hooks) was pulled into the same clone, and ``make signoff-eco1-record`` run at the default ``THREADS=8``.
+The hooks file is an input of the frozen build's routed-repair stage too, so ``make final`` built the frozen layout's last three stages again: its DEF, GDS and netlist came out byte for byte as before (same MD5 sums), so the frozen build and its sign-off stand.
+The ECO stage then stopped, 67 minutes into the make, on 19 detailed-routing violations:
+
+.. code-block:: text
+
+   ECO near buffers: 40
+   ECO first routing: routing ends with violations on 15 nets
+   ECO limits round 1: 59 pins over their slew or load limit
+   ECO limits round 1: 6 new drivers take a stronger cell; pins on nets of frozen drivers: 26
+   ECO limits round 1: 7 nets of frozen drivers over a limit, 7 of them buffered
+   ECO limits round 1: routing ends with violations on 0 nets
+   ECO limits round 2: 44 pins over their slew or load limit
+   ECO limits round 2: 2 new drivers take a stronger cell; pins on nets of frozen drivers: 28
+   ECO limits round 2: 11 nets of frozen drivers over a limit, 6 of them buffered
+   ECO limits round 2: routing ends with violations on 18 nets
+   ECO limits round 3: 29 pins over their slew or load limit
+   ECO limits round 3: 0 new drivers take a stronger cell; pins on nets of frozen drivers: 12
+   ECO limits round 3: 5 nets of frozen drivers over a limit, 0 of them buffered
+   ECO antenna round 1: 0 nets over the antenna rules
+   ECO detailed violations 19
+
+Round 3 found nothing to size and no gap for a buffer, so it routed nothing, and the violations that round 2's routing had left stayed.
+The stage now routes such violations again before its checks (commit ``edbcac8``).
+The command chained after it, ``--release``, started on the ECO layout still in the build folder, that of the second release, and was stopped; it gave no verdict on the third.
+
+This run did not follow attempt 13, although the scripts differed only in where the router's option was given: from the first legalization on it matched attempt 12 line for line, up to the end-of-route antenna cure that attempt 12 did not restrict.
+The cause was ``scripts/eco_compare.py``: it tried patch-point candidates in the order of a set of names, which follows Python's string hashing, so the two multiplexers of bit 5 of x came out in either order (two of four hash seeds tried gave the other), and attempt 13's build folder had drawn the other order.
+With the candidates sorted (commit ``ec5a345``), the two seeds tried both give the edits of this run.
+So attempt 13's figures (10 slews at ss) come from the other order of those two cells, and a run in that order is not what ``make`` builds now.
+
+Fourth release run
+------------------
+
+Commit ``edbcac8`` was pulled into the same clone and ``make signoff-eco1-record`` started again at the default ``THREADS=8``; its result is given here once the run has ended.
 
 Bench on the frozen design
 --------------------------
