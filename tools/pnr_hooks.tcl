@@ -12,11 +12,3 @@ proc repair_routed_block {} {
     -route_args [list -droute_end_iter $droute_end_iteration -output_drc $layout_dir/eco_violations.rpt]
   set_dont_use $hold_buffers
 }
-
-# ECO ROUTING
-# Options of the ECO stage's detailed routing: the router cures antenna violations at the end of
-# a route with metal bridges alone, since the repeaters and load gates of its own cure were
-# legalized up to 500 um from their nets on a routed block whose rows are full.
-proc eco_route_options {} {
-  return {-bridge_antennas}
-}
