@@ -847,8 +847,8 @@ Stage
 - A frozen driver was sized for its frozen loads. Each of the move's 32 registers now also feeds the next-state gate of its ``done_own`` register, 150 to 290 um away in a bin with room, and those nets held most of the slews over the limit in the second release layout. So every net whose new loads lie over 100 um from its frozen driver gets a buffer in the free gap nearest the driver, which takes the new loads: buf_4 where six sites are free, buf_2 where only four are and that is 10 um nearer (40 buffers, 3 to 8 um from the move's registers, 111 um from the drivers of the two enables, since no site within 60 um of those is free). The buffers keep their cells, which fill their gaps.
 - Frozen cells and nets and those buffers are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths.
 - Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes at no ratio margin. Sign-off judges the antenna rules at no margin, and the frozen layout passes them so; the frozen flow's margin of 30% finds 467 frozen nets between 70% and 100% of their ratio, and repairing them, as earlier versions of the stage did, rerouted those nets and put repeaters, load gates and diodes up to 700 um from their nets.
-- Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times. The router cures antenna violations at the end of a route with metal bridges alone (an option that the tool hooks give, ``tools/``), since the repeaters and load gates of its own cure were legalized far from their nets.
-- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 13, 75, 24 and 15 pins were over before the rounds, none of them on nets of frozen drivers at the last; the 15 left lay on the nets of five of the buffers beside the move's registers, whose routes detour to about 400 fF (an open item).
+- Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times. The tool hooks may give the router options for these routings (``eco_route_options``); none is given now. With the router's antenna cure held to metal bridges, attempt 13 ended with 10 slews over, but the fourth release run, with the edits in the other order, left 17 nets of router violations that further rounds did not clear, so the option went out again (run record "Release 1.3 (ECO 1)").
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 12, whose scripts these are, 59, 43 and 25 pins were over before the rounds, and sign-off then found 22 slews over at ss (118 in the second release run), on the nets of buffers beside the move's registers, whose routes detour to about 400 fF, and on nets to which the router's own antenna cure added repeaters and load gates far away (an open item).
 - Antennas are checked on the detailed routes, repaired with diodes alone at no margin and routed again, up to three times.
 - Violations that a limit round's routing leaves, when the next round finds nothing to size or buffer and routes nothing, are routed again, up to twice; the third release run's stage stopped on 19 such violations.
 - The stage fails if the router ends with any violation.
@@ -879,7 +879,7 @@ The ECO's goals in its configuration follow from the size of the change, 113 cel
      - 600
      - The touched nets, and those of the rounds on violations, limits and antennas
 
-The second release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, and 1,374 in attempt 13, whose antenna repair no longer took frozen nets, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
+The second release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, and 1,434 in attempt 12 (177 cells added), whose antenna repair no longer took frozen nets, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
 
 Scripts that apply
 ~~~~~~~~~~~~~~~~~~

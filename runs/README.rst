@@ -532,6 +532,15 @@ The run records beside this table, named in its last column, give cause and fix,
      - 19
      - 3.50
      - Release 1.3 (ECO 1)
+   * - ECO 1 fourth release, commit edbcac8 in the same clone
+     - ECO stage, stopped with 17 nets of router violations left
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 17 nets
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

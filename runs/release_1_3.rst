@@ -302,7 +302,22 @@ So attempt 13's figures (10 slews at ss) come from the other order of those two 
 Fourth release run
 ------------------
 
-Commit ``edbcac8`` was pulled into the same clone and ``make signoff-eco1-record`` started again at the default ``THREADS=8``; its result is given here once the run has ended.
+Commit ``edbcac8`` was pulled into the same clone and ``make signoff-eco1-record`` started again at the default ``THREADS=8``.
+With the sorted candidates its edits were those of the third run, and its stage repeated the third run's log line for line up to the checks; then the new last routing took up the violations:
+
+.. code-block:: text
+
+   ECO limits round 2: routing ends with violations on 18 nets
+   ECO limits round 3: 5 nets of frozen drivers over a limit, 0 of them buffered
+   ECO antenna round 1: 0 nets over the antenna rules
+   ECO last routing, pass 1, round 1: 17 nets of violations routed again
+   ECO last routing, pass 1, round 2: 17 nets of violations routed again
+   ECO last routing, pass 1, round 3: 17 nets of violations routed again
+
+The same 17 nets came back in every round, with about 500 shorts and spacing violations between 507 and 523 um in x and 936 and 950 um in y, where two buffers of limit round 2 stand beside the drivers of the move's enables, so the run was stopped after 82 minutes, before sign-off.
+Attempt 12, whose edits were in this order too, had ended clean: the two runs parted at the end of limit round 1's routing, where the router's antenna cure took bridges alone in this run and added repeaters and load gates in attempt 12.
+So the router's bridges-only option went out of the tool hooks again (commit ``690f8d5``), and the stage that ``make eco1`` now runs is attempt 12's: the same scripts, but for a diode-only antenna round and the last routing, neither of which attempt 12 reached (its antenna check found nothing and its last routing ended clean).
+That stage has not been run from a fresh clone, and no release run has passed it: release 1.3 stays the layout of the second release run, commit ``e738368``.
 
 Bench on the frozen design
 --------------------------
@@ -375,6 +390,9 @@ Before and after
 Failed or unchecked
 -------------------
 
+- The third and fourth release runs (commits ``59f5b0e`` and ``edbcac8``) did not reach sign-off: the ECO stage stopped on 19 router violations in the first and did not clear 17 nets in the second. Release 1.3 is the second release run's layout, and its record and ``--release`` verdict stand.
+- The stage at the head of the repository is attempt 12's, judged in this session's build folder by sign-off's electrical, goals, frozen, slack, antenna and routing checks (22 slews over at ss, 5 at tt, 2 loads; 1,434 rerouted nets; the rest passing), not by a whole run or from a fresh clone. That it repeats attempt 12 rests on the stage running the same way for the same edits, as the third and fourth runs did against attempt 12 up to the router's antenna option.
+- Attempt 13's 10 slews came with the other order of the two multiplexers of bit 5 of x, which ``make`` no longer builds.
 - Sign-off of ECO 1 is open on slews over the limit (118 pins at ss, 7 at tt) and loads (3 pins), and on the goal ``nets_rerouted``; both stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
 - The project's SRAM input slew script fails on the ECO layout: ``csb1`` of the correction table at 0.608 ns against 0.5 ns, a frozen net that the ECO's routing moved. It stands in ``signoff/pending`` as a project row.
 - Layer RC and stage margins were not run on the ECO layout: they compare the stages from placement to routing, which an ECO build does not have. Global-route overflow was not measured again; the ECO routes incrementally on the frozen global routes.
