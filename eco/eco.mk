@@ -74,7 +74,7 @@ $(LAYOUT)/edits.tcl: $(FROZEN)/final.v $(NETLIST) scripts/eco_compare.py scripts
 # ECO STAGE
 # Its database takes the place of the limits stage, so the final stage follows as in the frozen
 # build.
-$(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/$(ECO).tcl $(LAYOUT)/edits.tcl $(FROZEN)/final.odb \
+$(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/$(ECO).tcl $(PNR_HOOKS) $(LAYOUT)/edits.tcl $(FROZEN)/final.odb \
     $(FROZEN)/scan_chains.tsv
 
 $(LAYOUT)/limits.odb: $(LAYOUT)/limits.inputs
