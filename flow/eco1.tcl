@@ -28,9 +28,13 @@ proc net_pins {net} {
 }
 
 set before {}
+set frozen_length {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set frozen_length [$net getName] [[$net getWire] getLength]
+    }
   }
 }
 set old_cells {}
@@ -552,24 +556,29 @@ foreach inst $old_cells {
   dict set frozen_names [$inst getName] 1
 }
 set near_count 0
+set mid_count 0
 set near_buffers {}
 set near_masters [list [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]]
 
-# A buffer in the free gap nearest the driver of a net, which takes over the loads given; none if
-# no gap lies within the distance given (in um). The stronger buffer is taken unless a gap for the
-# weaker one is 10 um nearer.
-proc near_buffer {net terms limit} {
-  global gaps near_count near_buffers near_masters new_cells micron
+# A buffer in the free gap nearest the driver of a net, or nearest the point given, which takes
+# over the loads given; none if no gap lies within the distance given (in um). The stronger buffer
+# is taken unless a gap for the weaker one is 10 um nearer.
+proc near_buffer {net terms limit {point {}} {kind near}} {
+  global gaps near_count mid_count near_buffers near_masters new_cells micron
   set block [ord::get_db_block]
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
+  if {[llength $point]} {
+    lassign $point dx dy
+  } else {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
     }
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set box [$driver getBBox]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_cost 1e30
   set index 0
@@ -595,7 +604,7 @@ proc near_buffer {net terms limit} {
   }
   lassign $best index master x
   lassign [lindex $gaps $index] row y from to site
-  set name eco1_near_$near_count
+  set name [expr {$kind eq "mid" ? "eco1_mid_$mid_count" : "eco1_near_$near_count"}]
   set out [odb::dbNet_create $block ${name}_net]
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $net
@@ -613,9 +622,10 @@ proc near_buffer {net terms limit} {
   set left [list $row $y $from $x $site]
   set right [list $row $y [expr {$x + [$master getWidth]}] $to $site]
   set gaps [lreplace $gaps $index $index $left $right]
-  puts [format "ECO near buffer %s %s on %s: %d loads, %.1f um from the driver" $name \
-    [$master getName] [$net getName] [llength $terms] [expr {$best_cost / double($micron)}]]
-  incr near_count
+  puts [format "ECO %s buffer %s %s on %s: %d loads, %.1f um from the %s" $kind $name \
+    [$master getName] [$net getName] [llength $terms] [expr {$best_cost / double($micron)}] \
+    [expr {$kind eq "mid" ? "midpoint" : "driver"}]]
+  incr ${kind}_count
   return $buffer
 }
 
@@ -653,6 +663,43 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO near buffers: $near_count"
+
+# A buffer whose loads lie farther than $eco_mid_reach um gets a second buffer in the free gap
+# nearest the midpoint between it and its loads, which takes the loads over. In the layout of
+# attempt 12 (section "Attempts after the second release" of the run record) the nets of these
+# buffers ran 150 to 290 um from the move's registers to the next-state gates, through the
+# crowded channel east of the move; the router's cure of antenna violations hung a load gate
+# 400 um away on one and global routing took another round the block's west edge (2.4 mm of
+# wire), which left 17 of the 22 pins over the slew limit on such nets and their neighbours.
+set eco_mid_reach 140
+set eco_mid_limit 40
+foreach buffer $near_buffers {
+  set out [[$buffer findITerm X] getNet]
+  lassign [$buffer getLocation] bx by
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  set reach 0
+  foreach term [$out getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    lappend loads $term
+    lassign [[$term getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
+  }
+  if {![llength $loads] || $reach < $eco_mid_reach * $micron} {
+    continue
+  }
+  set count [llength $loads]
+  set point [list [expr {($bx + $sum_x / $count) / 2}] [expr {($by + $sum_y / $count) / 2}]]
+  if {[near_buffer $out $loads $eco_mid_limit $point mid] eq ""} {
+    puts "ECO mid buffer: no free gap within $eco_mid_limit um of the midpoint of [$out getName]"
+  }
+}
+puts "ECO mid buffers: $mid_count"
 detailed_placement
 check_placement -verbose
 
@@ -760,6 +807,60 @@ proc violation_nets {report} {
   return [lsort -unique $nets]
 }
 
+# Detours. Global routing with congestion allowed sent one new net of attempt 12 round the west
+# edge of the block (2.4 mm for 270 um between its pins), and a frozen net that the router moved
+# can come back far longer; routed again, such a net took its short way. A net whose pins are
+# those of the frozen layout is detoured once its wire is over 1.5 times its frozen length and
+# 100 um more; any other net, once its wire is over twice the half-perimeter of its cells and
+# 150 um more. Each net is routed again for a detour at most twice.
+set detour_tries {}
+proc detoured_nets {} {
+  global frozen_length before detour_tries micron
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set length [[$net getWire] getLength]
+    if {[dict exists $frozen_length $name]} {
+      set frozen [dict get $frozen_length $name]
+      if {$length <= 1.5 * $frozen + 100 * $micron} {
+        continue
+      }
+      if {[dict get $before $name] eq [net_pins $net]} {
+        set detour 1
+      } else {
+        set detour [expr {$length > 2 * [half_perimeter $net] + 150 * $micron}]
+      }
+    } else {
+      set detour [expr {$length > 2 * [half_perimeter $net] + 150 * $micron}]
+    }
+    if {$detour && (![dict exists $detour_tries $name] || [dict get $detour_tries $name] < 2)} {
+      dict incr detour_tries $name
+      lappend nets $name
+      puts [format "ECO detour: %s, %.1f um of wire" $name [expr {$length / double($micron)}]]
+    }
+  }
+  return $nets
+}
+
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc route_clean {label} {
   global layout_dir route_iterations
   set block [ord::get_db_block]
@@ -767,7 +868,9 @@ proc route_clean {label} {
   file delete $report
   detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1 {*}[route_options]
   for {set round 1} {$round <= 4} {incr round} {
-    set nets [violation_nets $report]
+    set violated [violation_nets $report]
+    set detoured [detoured_nets]
+    set nets [lsort -unique [concat $violated $detoured]]
     if {![llength $nets]} {
       break
     }
@@ -778,7 +881,7 @@ proc route_clean {label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "ECO $label, round $round: [llength $nets] nets of violations routed again"
+    puts "ECO $label, round $round: [llength $violated] nets of violations and [llength $detoured] detoured nets routed again"
     global_route -end_incremental -allow_congestion
     file delete $report
     detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1 {*}[route_options]
