@@ -673,8 +673,7 @@ puts "ECO near buffers: $near_count"
 # wire), which left 17 of the 22 pins over the slew limit on such nets and their neighbours.
 set eco_mid_reach 140
 set eco_mid_limit 40
-proc mid_buffer {buffer} {
-  global eco_mid_reach eco_mid_limit micron
+foreach buffer $near_buffers {
   set out [[$buffer findITerm X] getNet]
   lassign [$buffer getLocation] bx by
   set loads {}
@@ -692,18 +691,13 @@ proc mid_buffer {buffer} {
     set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
   }
   if {![llength $loads] || $reach < $eco_mid_reach * $micron} {
-    return ""
+    continue
   }
   set count [llength $loads]
   set point [list [expr {($bx + $sum_x / $count) / 2}] [expr {($by + $sum_y / $count) / 2}]]
-  set mid [near_buffer $out $loads $eco_mid_limit $point mid]
-  if {$mid eq ""} {
+  if {[near_buffer $out $loads $eco_mid_limit $point mid] eq ""} {
     puts "ECO mid buffer: no free gap within $eco_mid_limit um of the midpoint of [$out getName]"
   }
-  return $mid
-}
-foreach buffer $near_buffers {
-  mid_buffer $buffer
 }
 puts "ECO mid buffers: $mid_count"
 detailed_placement
@@ -816,11 +810,9 @@ proc violation_nets {report} {
 # Detours. Global routing with congestion allowed sent one new net of attempt 12 round the west
 # edge of the block (2.4 mm for 270 um between its pins), and a frozen net that the router moved
 # can come back far longer; routed again, such a net took its short way. A net whose pins are
-# those of the frozen layout is detoured once its wire has grown by a quarter of its frozen length
-# or 100 um, whichever is more (in attempt 14 a frozen buffer's net of 757 um came back at 1,049 um
-# and 1.044 ns of slew, under the earlier bound of 1.5 times and 100 um); any other net, once its
-# wire is over twice the half-perimeter of its cells and 150 um more. Each net is routed again for
-# a detour at most twice.
+# those of the frozen layout is detoured once its wire is over 1.5 times its frozen length and
+# 100 um more; any other net, once its wire is over twice the half-perimeter of its cells and
+# 150 um more. Each net is routed again for a detour at most twice.
 set detour_tries {}
 proc detoured_nets {} {
   global frozen_length before detour_tries micron
@@ -834,7 +826,7 @@ proc detoured_nets {} {
     set length [[$net getWire] getLength]
     if {[dict exists $frozen_length $name]} {
       set frozen [dict get $frozen_length $name]
-      if {$length <= $frozen + max(0.25 * $frozen, 100 * $micron)} {
+      if {$length <= 1.5 * $frozen + 100 * $micron} {
         continue
       }
       if {[dict get $before $name] eq [net_pins $net]} {
@@ -869,55 +861,6 @@ proc half_perimeter {net} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Neighbours. In the third and fourth release runs and in a trial of this stage, violations in
-# the crowded spot among the patch multiplexers and the move's enables came back round after
-# round between the same nets, while the wires around them stayed where they were. From the second
-# round on, the signal nets of up to 20 pins of every cell within 3 um of a violation are taken up
-# with them, so the router has the spot to itself; clock nets and the SRAMs' pins stay.
-proc neighbour_nets {report} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set margin [expr {3 * $micron}]
-  set boxes {}
-  if {![file exists $report]} {
-    return {}
-  }
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list [expr {round($x1 * $micron) - $margin}] [expr {round($y1 * $micron) - $margin}] \
-        [expr {round($x2 * $micron) + $margin}] [expr {round($y2 * $micron) + $margin}]]
-    }
-  }
-  close $channel
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 20} {
-        continue
-      }
-      dict set nets [$net getName] 1
-    }
-  }
-  return [dict keys $nets]
-}
-
 proc route_clean {label} {
   global layout_dir route_iterations
   set block [ord::get_db_block]
@@ -927,11 +870,7 @@ proc route_clean {label} {
   for {set round 1} {$round <= 4} {incr round} {
     set violated [violation_nets $report]
     set detoured [detoured_nets]
-    set neighbours {}
-    if {$round > 1 && [llength $violated]} {
-      set neighbours [neighbour_nets $report]
-    }
-    set nets [lsort -unique [concat $violated $detoured $neighbours]]
+    set nets [lsort -unique [concat $violated $detoured]]
     if {![llength $nets]} {
       break
     }
@@ -942,8 +881,7 @@ proc route_clean {label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "ECO $label, round $round: [llength $violated] nets of violations, [llength $detoured] detoured\
-      nets and [llength $neighbours] nets of cells beside violations routed again"
+    puts "ECO $label, round $round: [llength $violated] nets of violations and [llength $detoured] detoured nets routed again"
     global_route -end_incremental -allow_congestion
     file delete $report
     detailed_route -output_drc $report -droute_end_iter $route_iterations -verbose 1 {*}[route_options]
@@ -957,7 +895,7 @@ route_clean "first routing"
 
 # LIMITS ON OPENROAD'S EXTRACTION
 # The new cells stand up to 146 um from the nets they join, where rows had room, and routes
-# there detour, frozen nets among them. Each of up to four rounds reads OpenROAD's extraction,
+# there detour, frozen nets among them. Each of up to three rounds reads OpenROAD's extraction,
 # which sign-off reads, and gives every new driver of a net over its slew or load limit its
 # family's strongest cell, up to size 8, but for the buffers beside frozen drivers, whose gaps take
 # no larger cell. A frozen driver over a limit gets a buffer in a free gap beside it. Buffers are
@@ -1003,22 +941,7 @@ set old_names {}
 foreach inst $old_cells {
   dict set old_names [$inst getName] 1
 }
-# The rounds judge slews against 95% of the design's limit: in attempt 14 the stage's last report
-# read one of the two pins that sign-off found over the limit (1.044 ns) under it.
-# The constraints' own limit is set again after the rounds, before the stage is saved.
-set design_slew_limit ""
-foreach sdc $sdc_files {
-  set channel [open $sdc]
-  foreach line [split [read $channel] \n] {
-    regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> design_slew_limit
-  }
-  close $channel
-}
-if {$design_slew_limit eq ""} {
-  error "ECO: the constraints give no design-wide slew limit"
-}
-set_max_transition [expr {0.95 * $design_slew_limit}] [current_design]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   extract_by_openroad
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -1069,10 +992,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts "ECO limits round $round: [llength $moving] new drivers take a stronger cell; pins on nets of frozen drivers: $frozen"
   # A frozen driver can't take a larger cell in its place, so its net gets a buffer in a free
-  # gap within $eco_near_limit um of it, which takes over all its loads, and a second buffer
-  # midway where they lie farther than $eco_mid_reach um (in attempt 14 such a buffer drove
-  # 1.1 mm of a scan net alone, at 1.007 ns); clock nets, and nets that such a buffer already
-  # drives, are left.
+  # gap within $eco_near_limit um of it, which takes over all its loads; clock nets, and nets
+  # that such a buffer already drives, are left.
   set gaps [free_gaps]
   set buffered 0
   dict for {name net} $frozen_nets {
@@ -1087,13 +1008,8 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       lappend loads $term
     }
-    if {$skip || ![llength $loads]} {
-      continue
-    }
-    set buffer [near_buffer $net $loads $eco_near_limit]
-    if {$buffer ne ""} {
+    if {!$skip && [llength $loads] && [near_buffer $net $loads $eco_near_limit] ne ""} {
       incr buffered
-      mid_buffer $buffer
     }
   }
   puts "ECO limits round $round: [dict size $frozen_nets] nets of frozen drivers over a limit, $buffered of them buffered"
@@ -1128,7 +1044,6 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -end_incremental -allow_congestion
   route_clean "limits round $round"
 }
-set_max_transition $design_slew_limit [current_design]
 
 # ANTENNAS
 # Long new nets can break the antenna rules again after the rounds above: they are repaired on
