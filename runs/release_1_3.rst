@@ -319,6 +319,76 @@ Attempt 12, whose edits were in this order too, had ended clean: the two runs pa
 So the router's bridges-only option went out of the tool hooks again (commit ``690f8d5``), and the stage that ``make eco1`` now runs is attempt 12's: the same scripts, but for a diode-only antenna round and the last routing, neither of which attempt 12 reached (its antenna check found nothing and its last routing ended clean).
 That stage has not been run from a fresh clone, and no release run has passed it: release 1.3 stays the layout of the second release run, commit ``e738368``.
 
+Attempts 14 and 15
+------------------
+
+Attempt 12's layout, read with sign-off's parasitics at ss, put 17 of its 22 slews on five nets.
+Two were nets of buffers beside the move's registers whose routes had detoured far past their pins: ``eco1_near_14_net`` ran 2,404 um for 269 um between its pins, from x 328 um west to the block's edge, up to y 1,480 um, east to x 747 um and back down, at 397 fF; ``eco1_near_31_net`` ran 2,376 um and also carried a load gate of the router's antenna cure legalized 708 um away.
+Four were frozen nets of repair buffers (``load_slew5256``, ``5277``, ``5288``, ``5294``), whose wires the router had moved and lengthened by 600 to 810 um, and to which its antenna cure then added repeaters legalized at the block's west edge.
+Taking up the two long nets alone in a scratch session and routing them again gave each its short way, and the same run with the router's per-net length bound (a command of the place-and-route tool that OpenROAD lacks) gave the same layout, so the detours came from the state of global routing at the time, not from a lack of room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 14 (commit ``0e8ff8f``)
+     - As 12, and a second buffer in the free gap nearest the midpoint of each buffer net whose loads lie over 140 um away (33 buffers, 0 to 7 um from the midpoints); nets whose routes detour (over 1.5 times their frozen length and 100 um, or twice the half-perimeter of new pins and 150 um) routed again in each routing's rounds
+     - Pins over 37, 4, 5 before the rounds; routing and antennas clean. Sign-off's electrical, goals, frozen, slack, antenna and routing checks in a trial build: 2 pins over at ss (``u_dispatch._208_/B`` 1.044 ns on ``load_slew5288``'s net, rerouted from 757 to 1,049 um; a scan input at 1.007 ns on the net of a limit-round buffer beside a frozen driver, 1,127 um long), none at tt, no load over its limit, setup +1.315 ns, hold +0.134 ns, 198 cells added, none removed or moved, 1,475 nets rerouted
+   * - 14, router's antenna cure left out
+     - As 14, the tool hooks give the router the option that leaves out its cure of antenna violations, for the stage's diode rounds to take
+     - The log matched attempt 14 line for line to its third limit round, since the router met no antenna violation to cure in either; stopped
+   * - 15 (commit ``791d40f``)
+     - As 14, and from the second round of a routing on, the nets of cells within 3 um of a violation routed again with it; a frozen net detoured once it grows by a quarter of its length or 100 um; a midway buffer after a limit-round buffer too; up to four limit rounds against 95% of the slew limit
+     - Built from a fresh clone of the commit (``/work/rel15``, ``build`` linked to an empty folder). Pins over 76, 47, 28 before the rounds (against 95% of the limit); the third round found 10 frozen drivers over and no gap for a buffer, so it ended the rounds; antenna round 1 found 8 nets over the rules and its routing left 12 nets of violations, the second round none over; routing clean after the last routing. Sign-off's electrical, goals, frozen, slack, antenna and routing checks: 29 pins over at ss, 1 at tt, 2 over a load limit, setup +1.314 ns, hold +0.137 ns, 210 cells added, none removed or moved, 1,515 nets rerouted. 28 of the 29 pins are on nets of frozen drivers that the router had lengthened, among them eight nets of repair buffers now 1.3 to 2.2 mm long (680 to 1,060 um in release 1.2), five of which its antenna cure had given repeaters or load gates; the worst, 1.717 ns, is on a frozen net of 142 um rerouted at 429 um. Reverted (commit ``6d26a80``)
+
+The neighbours' rerouting (108, 69 and 69 nets in the first routing's rounds) did not settle the crowded spot: the first routing still ended with 19 nets of violations, and the wider rerouting moved more frozen wires, which the router lengthened.
+The stage at the head of the repository is attempt 14's again, and the fifth release run below built it.
+
+
+Fifth release run
+-----------------
+
+From a fresh clone of commit ``0e8ff8f`` (attempt 14) beside the project (``/work/rel14``, ``build`` linked to an empty folder), ``make signoff-eco1-record`` at the default ``THREADS=8`` took 114 minutes, from 05:16 to 07:10 on 2026-12-22, while attempt 15's clone ran beside it: the frozen build to its final layout in 4 minutes, the patched RTL's synthesis and the comparison in 4, the ECO stage in 59, the final stage and views in 8, sign-off in 33 and the project's scripts in 6.
+The frozen build's final DEF and netlist came out byte for byte as in this session's other builds (same MD5 sums); its GDS differs in the header's dates alone (KLayout's layout comparison finds the same cells and shapes).
+The ECO's final DEF and netlist are byte for byte those of the trial build of attempt 14, which ran in a copy of a fresh clone's build folder.
+The stage's log:
+
+.. code-block:: text
+
+   ECO cells added: 113
+   ECO scan: chain 5 grows by 37 to 1144 registers
+   ECO near buffers: 40
+   ECO mid buffers: 33
+   ECO nets routed again: 311
+   ECO first routing, round 1: 463 nets of violations and 7 detoured nets routed again
+   ECO first routing: routing ends with violations on 30 nets
+   ECO limits round 1: 37 pins over their slew or load limit
+   ECO limits round 2: 4 pins over their slew or load limit
+   ECO limits round 3: 5 pins over their slew or load limit
+   ECO limits round 3: routing ends with violations on 0 nets
+   ECO antenna round 1: 0 nets over the antenna rules
+   ECO detailed violations 0
+
+Sign-off:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 244 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst u_dispatch._208_/B 1.044 ns (at most 1), u_fetch.beat_data[17]$_DFF_P_/SCD 1.007 ns (at most 1)
+   PASS  frozen       7 of 7 items passed, 475 s
+   PASS  drc          3 of 3 items passed, 1725 s
+   PASS  lvs          218 of 218 items passed, 1958 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1475 (at most 600)
+   SIGNOFF OPEN trace_renderer-eco1 (not signed off): 28 passed; open: electrical, goals; not applicable: rebuilt, levels, faults, record
+
+Setup slack +1.315 ns at ss, hold +0.133 ns, 198 cells added, none removed, resized or moved.
+The project's scripts all passed: scan flush (chain 5 now 1,144 flops), the four-state smoke run on the final netlist, the clock on the extracted parasitics (insertion 3.034 ns and skew 0.255 ns at ss), the stream ports against the neighbours at each corner, and the SRAM input slew (worst ``din0[0]`` of the second segment list at 0.424 ns, none of 529 pins over 0.5 ns; the second release run had ``csb1`` of the correction table at 0.608 ns).
+The run wrote its figures to ``runs/signoff.csv``; the SRAM row left ``signoff/pending``, and the electrical and rerouted-net rows took this run's figures.
+RELEASE_VERDICT
+
 Bench on the frozen design
 --------------------------
 
