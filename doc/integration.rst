@@ -448,5 +448,5 @@ For the chip it changes only this:
 - Cells are added in and around fetch, in free sites where fill stood: the 113 cells of the change and the buffers and stronger cells of its repair. No frozen cell moves.
 - Chain 5 grows by the 37 new flip-flops, from 1,107 to 1,144. The other chains keep their lengths (1,106 to 1,107 on ``clk`` and 158 on ``ring_clk``), and the scan flush passes on all nine chains of ECO 1's final netlist.
 - The new registers hang on existing clock leaves, so the tree gains 37 sinks and no buffer.
-- ECO 1 has open items at its sign-off: slews over the limit on nets of the change, one SRAM input (``csb1`` of the correction table) over its 0.5 ns, and the count of rerouted nets (run record "Release 1.3 (ECO 1)").
-- Clock and ports, from the release run on sign-off's parasitics at ss: insertion 3.035 ns and skew 0.256 ns (release 1.2: 3.034 and 0.255 ns), port skew 0.086 ns (0.089), setup slack +1.311 ns (+1.314), power on the workload 126.1 mW (125.9). The stream ports pass against the neighbours at ss, tt and ff.
+- ECO 1 has open items at its sign-off: two pins over the 1.0 ns slew limit at ss (1.044 and 1.007 ns, none at tt or ff), both on nets of frozen drivers inside the block, and the count of rerouted nets (run record "Release 1.3 (ECO 1)"). Every SRAM input is within its 0.5 ns (0.424 ns worst).
+- Clock and ports, from the fifth release run (commit ``0e8ff8f``) on extracted parasitics at ss: insertion 3.034 ns and skew 0.255 ns (release 1.2: 3.034 and 0.255 ns), sign-off's port skew 0.084 ns (0.089), setup slack +1.315 ns (+1.314), power on the workload 126.1 mW (125.9). The stream ports pass against the neighbours at ss, tt and ff.

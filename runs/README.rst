@@ -541,6 +541,33 @@ The run records beside this table, named in its last column, give cause and fix,
      - 17 nets
      - 3.50
      - Release 1.3 (ECO 1)
+   * - ECO 1, attempt 14, trial build (midway buffers, detoured nets routed again)
+     - ECO stage, final; sign-off's electrical, goals, frozen, slack, antenna and routing checks
+     - +1.26 (sign-off +1.31)
+     - 0
+     - +0.13 (sign-off +0.13)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1, attempt 15, fresh clone of 791d40f (neighbours of violations, tighter detours, 95% margin)
+     - ECO stage, final; sign-off's electrical, goals, frozen, slack, antenna and routing checks
+     - +1.26 (sign-off +1.31)
+     - 0
+     - +0.14 (sign-off +0.14)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1 fifth release, fresh clone of 0e8ff8f (attempt 14)
+     - final, sign-off
+     - +1.26 (sign-off +1.31)
+     - 0
+     - +0.13 (sign-off +0.13)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

@@ -122,6 +122,7 @@ From a fresh clone (``/work/rel13`` beside the project, ``build`` linked to an e
 
   The pending rows for the slew misses and the added cells were committed while that run was going, after it had read the list, so the run counted only ``nets_rerouted`` as open.
   The project's scripts on the ECO layout pass: scan flush on all nine chains with the ECO's chain table (chain 6: 1,143), the four-state smoke run on its final netlist, the clock on sign-off's parasitics (insertion 3.062 ns, skew 0.281 ns at ss), the stream ports against the neighbours at ss, tt and ff, and the SRAM input slew (worst 0.475 ns, none over 0.5 ns).
+
 - ``signoff run signoff/trace_renderer_eco1.toml --release`` in the same clone, with all three pending rows in place: SIGNOFF FAIL, 29 checks passed, the record check among them (18 of 18 figures within 2% of the record), in 17 minutes. The release bars allow nothing open, and electrical and goals fail on the rows of ``signoff/pending``:
 
   .. code-block:: text
@@ -387,7 +388,17 @@ Sign-off:
 Setup slack +1.315 ns at ss, hold +0.133 ns, 198 cells added, none removed, resized or moved.
 The project's scripts all passed: scan flush (chain 5 now 1,144 flops), the four-state smoke run on the final netlist, the clock on the extracted parasitics (insertion 3.034 ns and skew 0.255 ns at ss), the stream ports against the neighbours at each corner, and the SRAM input slew (worst ``din0[0]`` of the second segment list at 0.424 ns, none of 529 pins over 0.5 ns; the second release run had ``csb1`` of the correction table at 0.608 ns).
 The run wrote its figures to ``runs/signoff.csv``; the SRAM row left ``signoff/pending``, and the electrical and rerouted-net rows took this run's figures.
-RELEASE_VERDICT
+``make -k ECO=eco1 views-check`` in the same clone read the hand-off views back in 6 minutes: the abstract passes with the kit's technology LEF alone (2378.60 by 1488.12 um, 190 signal pins), the standalone SDCs agree with the flow's to 0.0 ps in both modes at ss and ff, and the timing models agree with the flat block within 11.1 ps at ss and 2.5 ps at ff on every port but ``rst_n`` and ``ring_rst_n``, whose maximum-delay bound a Liberty model cannot carry (as in release 1.2), so the target exits non-zero.
+With the record and the pending rows committed (``fa003c4``) and pulled into the clone, which left every file that the ECO build reads as at ``0e8ff8f``, ``signoff run signoff/trace_renderer_eco1.toml --release`` gave SIGNOFF FAIL in 29 minutes: 29 checks passed, the record check among them (18 of 18 figures), and electrical and goals failed on the rows of ``signoff/pending`` alone, since the release bars allow nothing open:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1626 s
+   PASS  lvs          218 of 218 items passed, 1756 s
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL trace_renderer-eco1 (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
+
 
 Bench on the frozen design
 --------------------------
@@ -412,61 +423,74 @@ Before and after
      - Release 1.2
      - ECO 1, first release run
      - ECO 1, second release run
+     - ECO 1, fifth release run (release 1.3)
    * - Setup slack at ss
      - +1.314 ns
      - +0.418 ns
      - +1.311 ns
+     - +1.315 ns
    * - Hold slack at ff
      - +0.150 ns
      - +0.136 ns
      - +0.134 ns
+     - +0.133 ns
    * - Registers
      - 9,009
+     - 9,046
      - 9,046
      - 9,046
    * - Cell area
      - 506,110 um2
      - 511,033 um2
      - 508,240 um2
+     - 508,579 um2
    * - Wire length
      - 2,685,026 um
      - 2,960,123 um
      - 2,720,034 um
+     - 2,722,430 um
    * - Clock skew (sign-off)
      - 0.243 ns
      - 0.268 ns
      - 0.244 ns
+     - 0.243 ns
    * - Clock slew at register pins, tt
      - 118 ps
      - 123 ps
      - 118 ps
+     - 120 ps
    * - Power on the workload
      - 125.9 mW
      - 126.3 mW
+     - 126.1 mW
      - 126.1 mW
    * - Pins over a slew limit at ss
      - 0
      - 287
      - 118
+     - 2
    * - Cells added, removed, moved
      -
      - 364, 0, 0
      - 170, 0, 0
+     - 198, 0, 0
    * - Nets rerouted
      -
      - 3,777
      - 1,627
+     - 1,475
 
 Failed or unchecked
 -------------------
 
-- The third and fourth release runs (commits ``59f5b0e`` and ``edbcac8``) did not reach sign-off: the ECO stage stopped on 19 router violations in the first and did not clear 17 nets in the second. Release 1.3 is the second release run's layout, and its record and ``--release`` verdict stand.
-- The stage at the head of the repository is attempt 12's, judged in this session's build folder by sign-off's electrical, goals, frozen, slack, antenna and routing checks (22 slews over at ss, 5 at tt, 2 loads; 1,434 rerouted nets; the rest passing), not by a whole run or from a fresh clone. That it repeats attempt 12 rests on the stage running the same way for the same edits, as the third and fourth runs did against attempt 12 up to the router's antenna option.
+- The third and fourth release runs (commits ``59f5b0e`` and ``edbcac8``) did not reach sign-off: the ECO stage stopped on 19 router violations in the first and did not clear 17 nets in the second. Release 1.3 was the second release run's layout until the fifth release run; it is now the fifth's (commit ``0e8ff8f``).
+- Attempt 12's stage was never run from a fresh clone; it was judged in a build folder of the session by sign-off's electrical, goals, frozen, slack, antenna and routing checks (22 slews over at ss, 5 at tt, 2 loads; 1,434 rerouted nets; the rest passing). Attempt 14 was judged so in a trial build first, and then by the fifth release run, which gave the same final DEF and netlist byte for byte. Attempt 15 ran from a fresh clone but was judged only by those six checks.
 - Attempt 13's 10 slews came with the other order of the two multiplexers of bit 5 of x, which ``make`` no longer builds.
-- Sign-off of ECO 1 is open on slews over the limit (118 pins at ss, 7 at tt) and loads (3 pins), and on the goal ``nets_rerouted``; both stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
-- The project's SRAM input slew script fails on the ECO layout: ``csb1`` of the correction table at 0.608 ns against 0.5 ns, a frozen net that the ECO's routing moved. It stands in ``signoff/pending`` as a project row.
+- Sign-off of ECO 1 is open on slews over the limit (2 pins at ss, 1.044 and 1.007 ns, on nets of frozen drivers; 118 at ss, 7 at tt and 3 loads in the second release run) and on the goal ``nets_rerouted`` (1,475); both stand in ``signoff/pending`` with their causes. Setup and hold hold at every corner, and every other check passes.
+- The project's SRAM input slew script failed on the second release layout (``csb1`` of the correction table at 0.608 ns against 0.5 ns, a frozen net that the ECO's routing moved) and passes on the fifth's (0.424 ns worst); its pending row was removed.
+- The router's per-net length bound was tried only in a scratch session on two nets, where it changed nothing; the stage does not use it.
 - Layer RC and stage margins were not run on the ECO layout: they compare the stages from placement to routing, which an ECO build does not have. Global-route overflow was not measured again; the ECO routes incrementally on the frozen global routes.
-- The frozen run was made at ``b296b3e``, the ECO's first release run at ``f80ee77`` and its second at ``e738368``; later commits change pending rows, documents and records, and no file that either build reads.
+- The frozen run was made at ``b296b3e``, the ECO's first release run at ``f80ee77``, its second at ``e738368`` and its fifth at ``0e8ff8f``; later commits change pending rows, documents and records, and take back attempt 15, so that every file that the ECO build reads is as at ``0e8ff8f``. The frozen design's build in the fifth run's clone gave the same DEF and netlist, byte for byte, as the frozen build of 2026-12-21 in the project's own build folder.
 - Attempts 3 to 8 carried the corner placement of the hold logic, so their figures (and the conclusions drawn from attempt 8) mix its effect with that of the crowded rows.
 - The held-wire attempts ran outside the make flow, from a copy of the stage script; only their logs' figures are given here.
 - The stage's own chain check was seen to fail once, when the walk along the chain followed buffers only and counted 582 registers on chain 6 instead of 1,143. ``make eco1-frozen-bench``, which passes only when the run of the change fails on the frozen RTL, was not tried on a bad input.
