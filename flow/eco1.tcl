@@ -941,56 +941,19 @@ set old_names {}
 foreach inst $old_cells {
   dict set old_names [$inst getName] 1
 }
-# The point midway between a net's driver and the middle of the loads given, and how far the
-# farthest of those loads lies from the driver.
-proc load_midpoint {net loads} {
-  set dx ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      lassign [[$term getInst] getLocation] dx dy
-    }
-  }
-  if {$dx eq "" || ![llength $loads]} {
-    return {}
-  }
-  set sum_x 0
-  set sum_y 0
-  set reach 0
-  foreach term $loads {
-    lassign [[$term getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
-  }
-  set count [llength $loads]
-  return [list [list [expr {($dx + $sum_x / $count) / 2}] [expr {($dy + $sum_y / $count) / 2}]] $reach]
-}
-
-# A buffer of a limit round splits a long net: on a frozen net whose loads lie over $eco_mid_reach
-# um from its driver it goes to the free gap nearest the midpoint, within $eco_round_mid_limit um,
-# and beside the driver only where no such gap is found; a net that a buffer of this stage drives
-# and that is still over a limit gets a second buffer so. In attempt 14 a limit-round buffer
-# beside the driver of a 1.1 mm scan net left it at 1.007 ns, and a frozen repair buffer's net
-# that the router had rerouted from 757 to 1,049 um was at 1.044 ns with no gap within 30 um of
-# its driver; a buffer beside a driver adds a stronger stage but leaves the whole wire behind it.
-set eco_round_mid_limit 100
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   extract_by_openroad
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set over [regexp -all {\(VIOLATED\)} $text]
   puts "ECO limits round $round: $over pins over their slew or load limit"
-  foreach {line} [regexp -all -inline -line {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
-    puts "ECO limits round $round, over: $line"
-  }
   if {!$over} {
     break
   }
   set drivers {}
   set frozen 0
   set frozen_nets {}
-  set buffer_nets {}
   foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
     if {[llength [get_ports -quiet $pin_name]]} {
       continue
@@ -1003,8 +966,6 @@ for {set round 1} {$round <= 4} {incr round} {
           dict set frozen_nets [$net getName] $net
         } elseif {[lsearch -exact $near_buffers [$term getInst]] < 0} {
           dict set drivers [[$term getInst] getName] [$term getInst]
-        } else {
-          dict set buffer_nets [$net getName] $net
         }
       }
     }
@@ -1047,35 +1008,11 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       lappend loads $term
     }
-    if {$skip || ![llength $loads]} {
-      continue
-    }
-    lassign [load_midpoint $net $loads] point reach
-    if {$reach >= $eco_mid_reach * $micron
-        && [near_buffer $net $loads $eco_round_mid_limit $point mid] ne ""} {
+    if {!$skip && [llength $loads] && [near_buffer $net $loads $eco_near_limit] ne ""} {
       incr buffered
-    } elseif {[near_buffer $net $loads $eco_near_limit] ne ""} {
-      incr buffered
-    } else {
-      puts "ECO limits round $round: no free gap for a buffer on [$net getName]"
     }
   }
-  dict for {name net} $buffer_nets {
-    set loads {}
-    foreach term [$net getITerms] {
-      if {![$term isOutputSignal]} {
-        lappend loads $term
-      }
-    }
-    lassign [load_midpoint $net $loads] point reach
-    if {[llength $loads] && $reach >= $eco_mid_reach * $micron
-        && [near_buffer $net $loads $eco_round_mid_limit $point mid] ne ""} {
-      incr buffered
-    } else {
-      puts "ECO limits round $round: the stage's buffer on [$net getName] is left as it is"
-    }
-  }
-  puts "ECO limits round $round: [dict size $frozen_nets] nets of frozen drivers and [dict size $buffer_nets] of the stage's buffers over a limit, $buffered buffered"
+  puts "ECO limits round $round: [dict size $frozen_nets] nets of frozen drivers over a limit, $buffered of them buffered"
   if {![llength $moving] && !$buffered} {
     break
   }
