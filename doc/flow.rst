@@ -849,7 +849,7 @@ Stage
 - Frozen cells and nets and those buffers are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths.
 - Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes at no ratio margin. Sign-off judges the antenna rules at no margin, and the frozen layout passes them so; the frozen flow's margin of 30% finds 467 frozen nets between 70% and 100% of their ratio, and repairing them, as earlier versions of the stage did, rerouted those nets and put repeaters, load gates and diodes up to 700 um from their nets.
 - Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times. Detoured nets go with them, each at most twice: a net with its frozen pins once its wire is over 1.5 times its frozen length and 100 um more, and any other net once its wire is over twice the half-perimeter of its cells and 150 um more. Global routing with congestion allowed had sent one new net of attempt 12 round the block's west edge (2.4 mm for 270 um between its pins), and routed again such nets took their short ways. The tool hooks may give the router options for these routings (``eco_route_options``); none is given now. With the router's antenna cure held to metal bridges, attempt 13 ended with 10 slews over, but the fourth release run, with the edits in the other order, left 17 nets of router violations that further rounds did not clear, so the option went out again (run record "Release 1.3 (ECO 1)").
-- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 12, 59, 43 and 25 pins were over before three rounds, and sign-off then found 22 slews over at ss (118 in the second release run), on the nets of buffers beside the move's registers, whose routes detour to about 400 fF, and on nets to which the router's own antenna cure added repeaters and load gates far away. In attempt 14, whose scripts these are (the midway buffers and the detours added), 37, 4 and 5 pins were over, and sign-off found 2 slews over at ss (1.044 and 1.007 ns), on a frozen buffer's net rerouted from 757 to 1,049 um and on a scan net that a limit-round buffer drove alone over 1.1 mm (an open item). Attempt 15 aimed at those two: the nets of cells beside a violation routed again with it, a tighter detour bound, a midway buffer after a limit-round buffer and four rounds against 95% of the limit; it left 29 slews over at ss, 28 of them on nets of frozen drivers that the router had lengthened, among them eight nets of repair buffers now 1.3 to 2.2 mm long (680 to 1,060 um in release 1.2), five of which its antenna cure had given repeaters or load gates, so the stage stays attempt 14's (run record "Release 1.3 (ECO 1)").
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 12, 59, 43 and 25 pins were over before three rounds, and sign-off then found 22 slews over at ss (118 in the second release run), on the nets of buffers beside the move's registers, whose routes detour to about 400 fF, and on nets to which the router's own antenna cure added repeaters and load gates far away. In attempt 14, whose scripts these are (the midway buffers and the detours added), 37, 4 and 5 pins were over, and sign-off found 2 slews over at ss (1.044 and 1.007 ns), on a frozen buffer's net rerouted from 757 to 1,049 um and on a scan net that a limit-round buffer drove alone over 1.1 mm (an open item). Attempt 15 aimed at those two: the nets of cells beside a violation routed again with it, a tighter detour bound, a midway buffer after a limit-round buffer and four rounds against 95% of the limit; it left 29 slews over at ss, 28 of them on nets of frozen drivers that the router had lengthened, among them eight nets of repair buffers now 1.3 to 2.2 mm long (680 to 1,060 um in release 1.2), five of which its antenna cure had given repeaters or load gates, so the stage stays attempt 14's. Attempt 16 put a limit round's buffer on a long frozen net in the free gap nearest its midpoint and gave a stage buffer's net still over a midway buffer, in up to four rounds; it mended the two nets, but the stage ended with 5 pins over on nets that the router had moved, one of them with no free gap near its driver, and was taken back (run record "Release 1.3 (ECO 1)").
 - Antennas are checked on the detailed routes, repaired with diodes alone at no margin and routed again, up to three times.
 - Violations that a limit round's routing leaves, when the next round finds nothing to size or buffer and routes nothing, are routed again, up to twice; the third release run's stage stopped on 19 such violations.
 - The stage fails if the router ends with any violation.

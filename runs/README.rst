@@ -568,6 +568,15 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.3 (ECO 1)
+   * - ECO 1, attempt 16, project build of 0227c16 (limit-round buffers midway on long nets, four rounds)
+     - ECO stage, final; not signed off (5 pins over a slew limit at the stage's end)
+     - +1.26
+     - 0
+     - +0.12
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.

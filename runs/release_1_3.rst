@@ -400,6 +400,30 @@ With the record and the pending rows committed (``fa003c4``) and pulled into the
    SIGNOFF FAIL trace_renderer-eco1 (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
 
 
+Attempt 16
+----------
+
+The session of 2026-12-22 found the build folder empty and built ``make eco1`` from commit ``1bee383`` (every file that the ECO build reads as at ``0e8ff8f``), at ``THREADS=8``, in the project's checkout: the stage's log repeated the fifth release run's lines (37, 4 and 5 pins over before the limit rounds, one pin over at the end, ``u_fetch.beat_data[17]$_DFF_P_/SCD`` at 1.01 ns), and the final stage's slew report added ``load_slew5288/X`` at 1.00 ns.
+Attempt 16 (commit ``0227c16``) aimed at those two: in the limit rounds, a buffer on a frozen net whose loads lie over 140 um from its driver goes to the free gap nearest the midpoint, within 100 um, and beside the driver only where none is found; a net that a buffer of the stage drives and that is still over a limit gets a midway buffer too; up to four rounds; each round lists its pins over.
+It ran in the same build folder, from the frozen database, and was judged on the stage's log and the final stage's slew report, not by sign-off:
+
+.. code-block:: text
+
+   ECO limits round 1: 37 pins over their slew or load limit
+   ECO mid buffer eco1_mid_35 sky130_fd_sc_hd__buf_4 on net5288: 1 loads, 91.3 um from the midpoint
+   ECO limits round 1: 7 nets of frozen drivers and 0 of the stage's buffers over a limit, 7 buffered
+   ECO limits round 2: 6 pins over their slew or load limit
+   ECO limits round 3: 13 pins over their slew or load limit
+   ECO limits round 3: no free gap for a buffer on u_fetch._0506_
+   ECO limits round 4: 5 pins over their slew or load limit
+   ECO limits round 4: 1 nets of frozen drivers and 1 of the stage's buffers over a limit, 0 buffered
+   ECO detailed violations 0
+
+Both of attempt 14's nets were mended (``load_slew5288``'s net took a midway buffer, and the scan input was no longer over), but the stage ended with 5 pins over on OpenROAD's extraction (1.05 to 1.26 ns in the final stage's report) against attempt 14's one: ``rebuffer7742/A`` at 1.22 ns on a frozen net with no free gap within 30 um of its driver and loads nearer than 140 um, ``eco1_near_42/X`` at 1.13 ns on a stage buffer's net whose loads lie nearer than 140 um, and three pins at 1.03 ns on the net of ``u_fetch._3462_``, which reaches ``eco1_take_mux_28`` and an antenna diode.
+The routes parted from attempt 14's with the first limit round's buffers, and the later rounds found frozen nets that the router had moved (13 pins over before round 3, most at 1.00 to 1.07 ns).
+So the stage went back to attempt 14's (commit ``0560b4a``), and release 1.3 stays the fifth release run's layout; no release run was made of attempt 16.
+
+
 Bench on the frozen design
 --------------------------
 
@@ -491,6 +515,7 @@ Failed or unchecked
 - The router's per-net length bound was tried only in a scratch session on two nets, where it changed nothing; the stage does not use it.
 - Layer RC and stage margins were not run on the ECO layout: they compare the stages from placement to routing, which an ECO build does not have. Global-route overflow was not measured again; the ECO routes incrementally on the frozen global routes.
 - The frozen run was made at ``b296b3e``, the ECO's first release run at ``f80ee77``, its second at ``e738368`` and its fifth at ``0e8ff8f``; later commits change pending rows, documents and records, and take back attempt 15, so that every file that the ECO build reads is as at ``0e8ff8f``. The frozen design's build in the fifth run's clone gave the same DEF and netlist, byte for byte, as the frozen build of 2026-12-21 in the project's own build folder.
+- Attempt 16 ran in the project's build folder, not a fresh clone, and was judged on its stage's log and the final stage's slew report alone, not by sign-off.
 - Attempts 3 to 8 carried the corner placement of the hold logic, so their figures (and the conclusions drawn from attempt 8) mix its effect with that of the crowded rows.
 - The held-wire attempts ran outside the make flow, from a copy of the stage script; only their logs' figures are given here.
 - The stage's own chain check was seen to fail once, when the walk along the chain followed buffers only and counted 582 registers on chain 6 instead of 1,143. ``make eco1-frozen-bench``, which passes only when the run of the change fails on the frozen RTL, was not tried on a bad input.
