@@ -72,14 +72,21 @@ $(LAYOUT)/edits.tcl: $(FROZEN)/final.v $(NETLIST) scripts/eco_compare.py scripts
 	mv $@.new $@
 
 # ECO STAGE
-# Its database takes the place of the limits stage, so the final stage follows as in the frozen
-# build.
-$(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/$(ECO).tcl $(PNR_HOOKS) $(LAYOUT)/edits.tcl $(FROZEN)/final.odb \
-    $(FROZEN)/scan_chains.tsv
+# The stage's database takes the place of the frozen build's repair stage, and its last limits
+# stage that of the frozen limits stage, so the final stage follows as in the frozen build.
+$(LAYOUT)/eco.inputs: $(LAYOUT_COMMON) flow/$(ECO).tcl flow/eco_routing.tcl scripts/extract_rc.tcl $(PNR_HOOKS) \
+    $(LAYOUT)/edits.tcl \
+    $(FROZEN)/final.odb $(FROZEN)/scan_chains.tsv
+
+$(LAYOUT)/eco.odb: $(LAYOUT)/eco.inputs
+	$(call layout_stage,eco,FROZEN_DIR=$(FROZEN) EDITS_FILE=$(LAYOUT)/edits.tcl,flow/$(ECO).tcl)
+
+$(LAYOUT)/limits.inputs: $(LAYOUT_COMMON) flow/eco_limits.tcl flow/eco_routing.tcl scripts/extract_rc.tcl $(PNR_HOOKS) \
+    $(FROZEN)/final.def $(LAYOUT)/eco.odb
 
 $(LAYOUT)/limits.odb: $(LAYOUT)/limits.inputs
-	$(call layout_stage,limits,FROZEN_DIR=$(FROZEN) EDITS_FILE=$(LAYOUT)/edits.tcl,flow/$(ECO).tcl)
+	$(call layout_stage,limits,FROZEN_DIR=$(FROZEN),flow/eco_limits.tcl)
 
-$(LAYOUT)/scan_chains.tsv: $(LAYOUT)/limits.odb ;
+$(LAYOUT)/scan_chains.tsv: $(LAYOUT)/eco.odb ;
 
 endif
