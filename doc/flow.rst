@@ -837,7 +837,7 @@ A metal-only ECO was not possible.
 Stage
 ~~~~~
 
-``flow/eco1.tcl`` runs on the frozen ``final.odb``:
+``flow/eco1.tcl`` runs on the frozen ``final.odb``, with the procedures that it shares with the last limits stage (pins of a net, free gaps and buffers in them, ``route_clean``, OpenROAD's extraction, the strongest cell of a family) in ``flow/eco_routing.tcl``:
 
 - Fill comes out. Its names follow its place (``FILLER_row_site``), so when the final stage fills again only the fill of the sites that the new cells take changes, and sign-off counts no fill as removed.
 - The edits are applied. Each new register takes the scan enable of its sibling, the frozen register of the same stage that the RTL loads with it.
@@ -849,12 +849,29 @@ Stage
 - Frozen cells and nets and those buffers are held (do-not-touch) while repair sizes and buffers on placement estimates, so it reaches only the ECO's paths.
 - Wires of every net whose pins changed are taken up and routed again (incremental global and detailed routing) after antenna repair on the global routes at no ratio margin. Sign-off judges the antenna rules at no margin, and the frozen layout passes them so; the frozen flow's margin of 30% finds 467 frozen nets between 70% and 100% of their ratio, and repairing them, as earlier versions of the stage did, rerouted those nets and put repeaters, load gates and diodes up to 700 um from their nets.
 - Each detailed routing is cut after 24 iterations, past which the router only traded a few shorts back and forth in this region, and the nets of its violations are taken up and routed again from new global routes, up to four times. Detoured nets go with them, each at most twice: a net with its frozen pins once its wire is over 1.5 times its frozen length and 100 um more, and any other net once its wire is over twice the half-perimeter of its cells and 150 um more. Global routing with congestion allowed had sent one new net of attempt 12 round the block's west edge (2.4 mm for 270 um between its pins), and routed again such nets took their short ways. The tool hooks may give the router options for these routings (``eco_route_options``); none is given now. With the router's antenna cure held to metal bridges, attempt 13 ended with 10 slews over, but the fourth release run, with the edits in the other order, left 17 nets of router violations that further rounds did not clear, so the option went out again (run record "Release 1.3 (ECO 1)").
-- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 12, 59, 43 and 25 pins were over before three rounds, and sign-off then found 22 slews over at ss (118 in the second release run), on the nets of buffers beside the move's registers, whose routes detour to about 400 fF, and on nets to which the router's own antenna cure added repeaters and load gates far away. In attempt 14, whose scripts these are (the midway buffers and the detours added), 37, 4 and 5 pins were over, and sign-off found 2 slews over at ss (1.044 and 1.007 ns), on a frozen buffer's net rerouted from 757 to 1,049 um and on a scan net that a limit-round buffer drove alone over 1.1 mm (an open item). Attempt 15 aimed at those two: the nets of cells beside a violation routed again with it, a tighter detour bound, a midway buffer after a limit-round buffer and four rounds against 95% of the limit; it left 29 slews over at ss, 28 of them on nets of frozen drivers that the router had lengthened, among them eight nets of repair buffers now 1.3 to 2.2 mm long (680 to 1,060 um in release 1.2), five of which its antenna cure had given repeaters or load gates, so the stage stays attempt 14's. Attempt 16 put a limit round's buffer on a long frozen net in the free gap nearest its midpoint and gave a stage buffer's net still over a midway buffer, in up to four rounds; it mended the two nets, but the stage ended with 5 pins over on nets that the router had moved, one of them with no free gap near its driver, and was taken back (run record "Release 1.3 (ECO 1)").
+- Slew and load limits are mended on OpenROAD's extraction, which sign-off reads, in up to three rounds: every new driver of a net over a limit takes its family's strongest cell, up to size 8, but the buffers beside frozen drivers, whose gaps take no larger cell; and each frozen driver over a limit gets a buffer in a free gap within 30 um of it, which takes all its loads. Buffers placed by repair after routing were legalized up to 2 mm from their nets in a trial, since every row near the change is full, so the stage places them in gaps it finds itself. In attempt 12, 59, 43 and 25 pins were over before three rounds, and sign-off then found 22 slews over at ss (118 in the second release run), on the nets of buffers beside the move's registers, whose routes detour to about 400 fF, and on nets to which the router's own antenna cure added repeaters and load gates far away. In attempt 14, whose scripts these are (the midway buffers and the detours added), 37, 4 and 5 pins were over, and sign-off found 2 slews over at ss (1.044 and 1.007 ns), on a frozen buffer's net rerouted from 757 to 1,049 um (the scan input of ``u_fetch.beat_data[17]``) and on a net that a limit-round buffer drove alone over 1.1 mm (into ``u_dispatch._208_``). Attempt 15 aimed at those two: the nets of cells beside a violation routed again with it, a tighter detour bound, a midway buffer after a limit-round buffer and four rounds against 95% of the limit; it left 29 slews over at ss, 28 of them on nets of frozen drivers that the router had lengthened, among them eight nets of repair buffers now 1.3 to 2.2 mm long (680 to 1,060 um in release 1.2), five of which its antenna cure had given repeaters or load gates, so the stage stays attempt 14's. Attempt 16 put a limit round's buffer on a long frozen net in the free gap nearest its midpoint and gave a stage buffer's net still over a midway buffer, in up to four rounds; it mended the two nets, but the stage ended with 5 pins over on nets that the router had moved, one of them with no free gap near its driver, and was taken back (run record "Release 1.3 (ECO 1)"). Attempt 17 leaves these rounds as attempt 14 has them and reads the result again in a stage of its own (Last limits, below).
 - Antennas are checked on the detailed routes, repaired with diodes alone at no margin and routed again, up to three times.
 - Violations that a limit round's routing leaves, when the next round finds nothing to size or buffer and routes nothing, are routed again, up to twice; the third release run's stage stopped on 19 such violations.
 - The stage fails if the router ends with any violation.
 
-The database then takes the place of the limits stage, and the frozen build's final stage fills, extracts and writes the netlist, DEF and GDS.
+The stage saves its database in the place of the frozen build's repair stage (``eco.odb``), and the last limits stage below takes the place of the limits stage.
+
+Last limits
+~~~~~~~~~~~
+
+``flow/eco_limits.tcl`` reads the ECO stage's routed database and does for it what the frozen limits stage does for the frozen block.
+The ECO stage's own limit rounds never read the routing of their last round again: its closing report still held the parasitics from before that routing, and in the fifth release run sign-off found 2 slews over at ss that the stage had not seen.
+On that same layout the last limits stage's first extraction reads the two pins at 1.05 and 1.01 ns, where sign-off read 1.044 and 1.007, so the extraction that the rounds read agrees with sign-off's within 0.01 ns.
+
+- Each round extracts every corner with OpenROAD (``scripts/extract_rc.tcl``), reads the pins over a load limit or over 99% of the slew limit (1% for that agreement and the report's rounding), and lists them; round 0 is the ECO stage's layout as it is.
+- A driver that the ECO added takes its family's strongest cell, up to size 8, only where a free gap beside it in its row takes the wider cell in place. In a trial round with a margin of 5%, a multiplexer sized without that check was legalized 106 um away, and the router then left the same 10 nets of violations in the crowded last stage of the move round after round.
+- Any other driver, frozen ones among them, gets a buffer in a free gap. On a net whose farthest load lies over 140 um away, the buffer goes to the gap that splits the way from the driver to that load most evenly, and takes the loads nearer it than the driver; it is placed only if the longer part is at most 70% of the whole. The two nets of the fifth release run cross the block past the correction table's SRAM, in which their midpoints lie: the scan hop from the repair buffer ``load_slew5288`` to ``u_fetch.beat_data[17]``, 528 um from driver to load and 1,049 um routed, and the net from the limit-round buffer ``eco1_near_47`` to ``u_dispatch._208_``, 673 um and 1,127 um routed; a buffer at the free gap nearest the midpoint (within 100 um, as attempt 16 placed them) stood 91 um from it, and the balanced gap splits them into parts of at most 343 and 338 um. On a shorter net the buffer goes beside the driver, within 30 um, and takes all loads.
+- Only the nets that a round changed are routed again, through ``route_clean`` with its detour bound counted from the stage's start, then antennas are checked and repaired with diodes as in the ECO stage.
+- The round with the fewest pins over, on routing and antennas that are clean, is kept, and the stage fails if none is. Up to four rounds are made.
+
+Attempt 17 (run record "Release 1.3 (ECO 1)"): on attempt 14's ECO stage, round 0 found the two pins over 0.99 ns, round 1 put a buffer on each of the two nets, routed with 14 nets of violations in its first pass and none after, and read no pin over 0.99 ns; setup stayed at +1.22 ns and hold at +0.13 ns on the stage's extraction.
+
+The final stage of the frozen build then fills, extracts and writes the netlist, DEF and GDS.
 
 Targets
 ~~~~~~~

@@ -445,8 +445,8 @@ Release 1.3 is ECO 1 (specification and interface description, sections ECO 1), 
 For the chip it changes only this:
 
 - Ports, pins, pin order, outline and the met5 supply pins are those of release 1.2, and so are the places of every frozen cell and the clock tree's cells. Sign-off's frozen check holds all of these.
-- Cells are added in and around fetch, in free sites where fill stood: the 113 cells of the change and the buffers and stronger cells of its repair. No frozen cell moves.
+- Cells are added in and around fetch, in free sites where fill stood: the 113 cells of the change and the buffers and stronger cells of its repair, 200 in all. No frozen cell moves. Two of the buffers stand midway on long nets across the block, the scan hop into ``u_fetch.beat_data[17]`` and a net into ``u_dispatch._208_``; the chains keep their order and lengths.
 - Chain 5 grows by the 37 new flip-flops, from 1,107 to 1,144. The other chains keep their lengths (1,106 to 1,107 on ``clk`` and 158 on ``ring_clk``), and the scan flush passes on all nine chains of ECO 1's final netlist.
 - The new registers hang on existing clock leaves, so the tree gains 37 sinks and no buffer.
-- ECO 1 has open items at its sign-off: two pins over the 1.0 ns slew limit at ss (1.044 and 1.007 ns, none at tt or ff), both on nets of frozen drivers inside the block, and the count of rerouted nets (run record "Release 1.3 (ECO 1)"). Every SRAM input is within its 0.5 ns (0.424 ns worst).
-- Clock and ports, from the fifth release run (commit ``0e8ff8f``) on extracted parasitics at ss: insertion 3.034 ns and skew 0.255 ns (release 1.2: 3.034 and 0.255 ns), sign-off's port skew 0.084 ns (0.089), setup slack +1.315 ns (+1.314), power on the workload 126.1 mW (125.9). The stream ports pass against the neighbours at ss, tt and ff.
+- ECO 1 has one open item at its sign-off, the count of rerouted nets, an ECO goal of its own (run record "Release 1.3 (ECO 1)"). No pin is over its slew, load or fanout limit at any corner in the sixth release run (the fifth had two slews over at ss, 1.044 and 1.007 ns), and every SRAM input is within its 0.5 ns (0.424 ns worst).
+- Clock and ports, from the sixth release run (commit ``c30db04``) on extracted parasitics at ss: insertion 3.034 ns and skew 0.255 ns (release 1.2: 3.034 and 0.255 ns), sign-off's port skew 0.084 ns (0.089), setup slack +1.315 ns (+1.314), power on the workload 126.1 mW (125.9). The stream ports pass against the neighbours at ss, tt and ff.

@@ -5,7 +5,7 @@ source $::env(DESIGN_CONFIG)
 # load limit and route the changed nets again, but nothing reads the routing of its last round
 # again: its closing report still had the parasitics from before that routing. In the fifth
 # release run of ECO 1 sign-off then found 2 pins over the slew limit at ss (1.044 and 1.007 ns),
-# on two scan hops across the block that the router had lengthened. A later trial that changed
+# on two long nets across the block that the router had lengthened. A later trial that changed
 # the rounds themselves moved the routes from the first round on and ended with 5 pins over (run
 # record "Release 1.3 (ECO 1)", attempts 14 to 16). So this stage leaves the ECO stage as it is
 # and does for its routed block what the frozen limits stage does for the frozen one: each round
@@ -86,9 +86,9 @@ foreach net [$block getNets] {
 # move. Any other driver, frozen ones among them, gets a buffer in a free gap. On a net whose
 # farthest load lies past $eco_mid_reach um, the buffer goes to the gap that splits the way from
 # the driver to that load most evenly (the longer part at most $eco_mid_share of the whole), and
-# takes the loads nearer it than the driver: these nets are scan hops across the block, 500 to
-# 670 um long, and a midway buffer in a trial stood 91 um from the midpoint, which lay in a
-# macro. On a shorter net the buffer goes beside the driver (within $eco_near_limit um) and takes
+# takes the loads nearer it than the driver: those two nets run 528 and 673 um from driver to
+# load, past the correction table's SRAM, and a midway buffer in a trial stood 91 um from the
+# midpoint, which lay in that macro. On a shorter net the buffer goes beside the driver (within $eco_near_limit um) and takes
 # all loads. Clock nets are left.
 set eco_mid_reach 140
 set eco_mid_share 0.7

@@ -577,6 +577,24 @@ The run records beside this table, named in its last column, give cause and fix,
      - 0
      - 3.50
      - Release 1.3 (ECO 1)
+   * - ECO 1, attempt 17, project build of c30db04 (last limits stage)
+     - ECO stage, last limits, final; sign-off's electrical, goals and frozen checks
+     - +1.18 (last limits +1.22)
+     - 0
+     - +0.14 (last limits +0.13)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
+   * - ECO 1 sixth release, fresh clone of c30db04 (attempt 17)
+     - final, sign-off
+     - +1.18 (sign-off +1.31)
+     - 0
+     - +0.14 (sign-off +0.13)
+     - not measured
+     - 0
+     - 3.50
+     - Release 1.3 (ECO 1)
 
 Detailed routing of runs 2, 4 and 5 of the closure series diverged (45,000 to 111,000 violations) and was stopped.
 Those runs carried the measured stage margins, a 40% slew margin at global route, or a clock-pin slew bound of 0.15 ns, and none of those settings was kept.
