@@ -897,7 +897,7 @@ The ECO's goals in its configuration follow from the size of the change, 113 cel
      - 600
      - The touched nets, and those of the rounds on violations, limits and antennas
 
-The second release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, and 1,434 in attempt 12 (177 cells added), whose antenna repair no longer took frozen nets, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
+The second release run met three of them (170 cells added, none removed or moved) and missed ``nets_rerouted``: 1,627 nets were rerouted, and 1,434 in attempt 12 (177 cells added), whose antenna repair no longer took frozen nets, because the router also takes up and moves the wires of neighbouring nets to make room, which no option of it prevents. The sixth release run (release 1.3) rerouted 1,483, 8 of them in the last limits stage. Of the 463 nets in violations after the stage's first detailed routing only 14 were frozen nets whose wires the router had not already changed (attempt 18), so taking up the nets of violations adds little: the router's own rip-up of neighbours makes the count. The run record "Release 1.3 (ECO 1)" gives the attempts, and the miss stands in ``signoff/pending``.
 
 Scripts that apply
 ~~~~~~~~~~~~~~~~~~
