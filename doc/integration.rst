@@ -73,6 +73,7 @@ Clocks
 Each of the nine clock gates stays at the tap with most of its registers and is copied to every other tap that has some of them, 66 copies in all.
 Host fetch and the formatter hang 3.5 ns trees off the same root, so the block's insertion is held to 3.5 ns at the slow corner and its skew to 0.6 ns.
 ``ring_clk`` is asynchronous to ``clk`` and has its own small tree, which only the ring ports and the handshake's synchronizers use.
+``clk`` must run at its rated frequency whenever ``rst_n`` is high. To stop it, hold ``rst_n`` low.
 
 ``make clock-signoff`` measures the core clock on the parasitics that sign-off reads, which ``scripts/extract_rc.tcl`` extracts from the final DEF at each corner.
 Its figures are the late arrivals of the rising edge, derates included, at all 8,869 sinks (8,851 register clock pins and the 18 SRAM clock pins).
@@ -257,11 +258,11 @@ The chip must meet that bound on its side as the constraints state it (see Views
      - While it is asserted
      - After it is released
    * - ``rst_n`` alone
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. The pipeline, buckets, registers and counters are cleared, and the corrections are kept. The ring goes on forwarding frames, and a frame addressed to the block gets status 0x02
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. The pipeline, buckets, registers and counters are cleared, and the corrections are kept. The ring goes on forwarding frames, and a frame addressed to the block whose request comes while it is asserted, or within 40 cycles after, gets status 0x02
      - The block is in intake and takes segments, while the coverage sweep runs for 512 cycles and render waits for it. ``CONTROL`` is back at 64 stripes and the correction staging register is empty. The core ignores ring requests for 40 cycles
    * - ``ring_rst_n`` alone
      - The node takes no frame and sends nothing (``ring_out_valid`` low), and a frame in the node is dropped. The core and both streams carry on, and an access that the core has already seen is finished
-     - The node takes frames once its synchronizer has released
+     - The node takes frames once its synchronizer has released: a frame whose byte 0 arrives at the first rising edge of ``ring_clk`` after the release is dropped, and frames from the second edge on are served
    * - Both
      - Both of the above
      - Both of the above

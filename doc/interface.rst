@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south
-     - Core clock, 75 MHz
+     - Core clock, 75 MHz. It must run at its rated frequency whenever ``rst_n`` is high. To stop it, hold ``rst_n`` low
    * - ``rst_n``
      - in
      - 1
@@ -174,17 +174,19 @@ Fetch tells the two beats apart by ``tkeep`` alone, not by their order:
      - None
      - Discarded. A held first beat stays held
 
-A frame opens with the first beat that fetch accepts while no frame is open.
+A frame opens with the first beat with ``tkeep`` 0xFF that fetch accepts while no frame is open.
 ``tlast`` on a second beat ends the open frame, also when that beat is discarded.
 ``tlast`` on any other beat, or on a second beat while no frame is open, is ignored.
 Every discarded beat is counted in ``DROPPED_BEATS``, and only whole segments are counted in ``SEGMENTS``.
 
 ``s_axis_tready`` is high only during intake and while the core is out of reset, and a frame's beats are accepted at up to one a cycle.
+While a frame is open, ``s_axis_tready`` is low for at most one cycle at a time, and for at most five cycles in a row where a ring write to the correction table holds fetch (at most one such write in each ring frame, see Correction writes).
+A property check of fetch alone proved both bounds for any beats on the stream, with setup taking a segment every other cycle, as it always does.
 From the 513th segment of a frame on, segments are accepted and dropped, and the overflow flag is set.
 ``s_axis_tready`` is low from the end of a frame until the last stripe of the frame has been drawn.
 It rises in the cycle in which that stripe starts to drain when the drain is free, and earlier while the stripe before is still being read.
 The first beat of a stripe reaches the stripe stream six cycles after its drain starts, or later where it waits behind the stripe before.
-So ``s_axis_tready`` rises at least six cycles before the first beat of the frame's last stripe is on the stripe stream, and exactly six cycles before it when the previous beat of the stripe stream was accepted more than six cycles earlier.
+So ``s_axis_tready`` rises at least six cycles before the first beat of the frame's last stripe is on the stripe stream, and exactly six cycles before it when the previous beat of the stripe stream was accepted more than six cycles before that first beat.
 
 Frame cut by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,9 +237,10 @@ A ring frame is nine bytes on nine consecutive cycles with ``ring_in_valid`` hig
    * - 8
      - Status, sent as 0x00
 
-The node sends every frame on, with the hop count less one, starting exactly 16 ``ring_clk`` cycles after the frame's first byte arrived.
+The node sends every frame on, with the hop count less one. Byte 0 leaves on ``ring_out_data`` at the 16th rising edge of ``ring_clk`` after the edge that took it in, and the other bytes follow on consecutive cycles.
 A frame that arrives with hop count 0 is addressed to this node.
-The node carries out the access, puts the read data (or, for a write, the written data) into bytes 4 to 7, and writes the status into byte 8:
+The node carries out the access and writes the status into byte 8.
+Bytes 4 to 7 leave as they arrived, except that a read answered 0x01 carries its data there:
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +250,14 @@ The node carries out the access, puts the read data (or, for a write, the writte
    * - 0x01
      - Done: the access landed, and a read's data is in the frame
    * - 0x02
-     - Not accepted: the core was in reset, the previous access had not finished, the core did not answer by the time byte 4 was sent, or an odd correction word found the staging register empty (see Correction writes). The access did not land, except that a core reset after the core took the access leaves a correction write in the table (see One-sided resets)
+     - Not accepted: the core was in reset when the request rose or ignored it after its reset (see One-sided resets), the previous access had not finished, the core did not answer by the time byte 4 was sent, or an odd correction word found the staging register empty (see Correction writes). The access did not land, except that a core reset after the core took the access leaves a correction write in the table (see One-sided resets)
    * - other
      - Passed on unchanged from a frame that was not addressed to this node
 
 Frames must start at least 32 ``ring_clk`` cycles apart.
 While ``ring_rst_n`` is low, or until its synchronizer has released, the node takes no frame and sends nothing.
+After ``ring_rst_n`` rises, a frame whose byte 0 arrives at the first rising edge of ``ring_clk`` is dropped whole: the node sends nothing on and makes no access.
+Frames from the second edge on are served (a release inside the synchronizer's setup and hold window takes one edge more).
 A frame that is in the node when its ring reset asserts is dropped.
 
 One-sided resets
@@ -261,13 +266,16 @@ One-sided resets
 An access that meets a reset of one side lands whole or not at all.
 
 - A ring reset during an access drops the frame. The core finishes the access that it has already seen, and its registers are kept.
-- A core reset before the core has seen the request gives status 0x02, and nothing lands.
+- The node raises its request nine ring cycles after byte 0 arrives.
+  A core reset that ends more than 42 core cycles before that does not touch the access: it is served and gets status 0x01.
+  A core reset that ends less than 40 core cycles before the request rises, or later but before the core has seen the request, gives status 0x02, and nothing lands.
+  In between, either can happen, and the status tells which.
 - A core reset after the core has carried out the access and before its acknowledge reaches the node gives status 0x02 too.
   A register write is then cleared by the reset anyway. A correction write stays in the table, since the reset keeps corrections.
 - A core reset never splits the two table writes of a correction pair. Once the even word's write has started, the odd word follows in the next cycle.
   The table's write port is driven from registers without reset, so a reset that asserts near a clock edge cannot disturb a write under way. The reset takes effect there at the next clock edge, after a pair that had started.
 - A core reset empties the staging register. An odd word written before the next even word is refused with status 0x02, nothing lands, and a read-back returns the die's two words as they were. A host that was between the two words of a pair when the core was reset therefore sends both again.
-- The core ignores requests for 40 cycles after its reset ends. A frame that starts after the reset has ended raises its request later than that and is served normally, also in the first ring cycle after either reset ends.
+- The core ignores requests for 40 cycles after its reset ends. A frame that starts after the core reset has ended raises its request later than that and is served normally, also when its byte 0 arrives in the first ring cycle after the core reset ends. A frame at the first ring cycle after a ring reset is dropped (see Register ring).
 - After scan shift the correction table must be written again.
 - What a core reset does to the segment stream is given under Frame cut by a core reset.
 
@@ -304,7 +312,7 @@ Reads of an address that is not listed return 0, and writes to it are ignored, b
      - ``SEGMENTS``
      - RO
      - 0
-     - Segments accepted in the current frame, counting dropped ones, up to 65535
+     - Segments accepted in the current frame, or in the last one until the next opens, counting dropped ones, up to 65535
    * - 0x0004
      - ``DROPPED_DEGENERATE``
      - RO, write clears
@@ -397,6 +405,8 @@ Ordering where requests meet
      - Applies from the next frame
    * - A counter write that clears while the counter counts
      - The clear wins in that cycle
+   * - A register read while the core counts or clears that register (``SEGMENTS`` at a frame's first beat)
+     - The value before or after, order free
    * - A core reset while a correction pair is written
      - The pair lands whole, or not at all if its even word's write had not started
    * - An odd correction word after a core reset, before any even word
