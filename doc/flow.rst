@@ -957,7 +957,7 @@ The floorplan stage sizes the core from the synthesized netlist.
 The cell area counts each flop at the area of its scan twin, because the swap follows the floorplan.
 Taps take a fixed share of every row, their width over twice the tap distance.
 The area outside the macros is the cell area over the starting utilization less that share, and the core is that area plus the macros', at the set aspect, rounded to the site width and row height.
-The figures below are from the floorplan log of the release layout (commit ``a5a9fee``).
+The figures below are from the floorplan log of the release layout, release 1.2 (``make floorplan`` at commit ``3ad75e2``).
 
 .. list-table::
    :header-rows: 1
@@ -967,31 +967,31 @@ The figures below are from the floorplan log of the release layout (commit ``a5a
      - Value
    * - Cell area
      - from the netlist
-     - 374,668 um2
+     - 394,065 um2
    * - Scan swap
      - twin area less flop area
-     - 51,936 um2
+     - 56,464 um2
    * - Tap share
      - 0.46 um / (2 x 14 um)
      - 1.6%
    * - Area outside the macros
-     - 426,604 / (0.45 - 0.016)
-     - 983,930 um2
+     - 450,529 / (0.45 - 0.016)
+     - 1,039,111 um2
    * - Macro area
      - eight 683.10 x 416.54 um and one 479.78 x 397.50 um
      - 2,467,020 um2
    * - Core
-     - sqrt(3,450,950 x 1.6) wide
-     - 2349.68 x 1468.80 um, aspect 1.60
+     - sqrt(3,506,131 x 1.6) wide
+     - 2368.54 x 1479.68 um, aspect 1.60
    * - Core origin
      - ``core_margin`` rounded to the nearest site and row. The die extends 5 um past the upper and right core edges
      - 5.06, 5.44 um
    * - Utilization at first placement
      - cells and taps over the core outside the macros, after rounding the core to sites and rows
-     - 44.8%
+     - 44.9%
 
 The channels follow from the core and the macro sizes.
-The two vertical channels share the width that the three columns and the two 20 um side gaps leave, (2349.68 - 40 - 3 x 683.10) / 2 = 130.19 um, and come out at 130.64 and 130.18 um on the site grid.
-The two horizontal channels share the height that the three rows, the north gap and the south channel leave, (1468.80 - 17.5 - 41.1 - 3 x 416.54) / 2 = 80.29 um.
-Each row's top edge then moves onto the global-route grid, which gives 80.26 um for both, 41.12 um for the south channel and 17.54 um for the north gap.
-The met4 straps come out in pairs every 54.28 um from 5.44 um.
+The two vertical channels share the width that the three columns and the two 20 um side gaps leave, (2368.54 - 40 - 3 x 683.10) / 2 = 139.62 um, and come out at 139.84 um each on the site grid.
+The two horizontal channels share the height that the three rows, the north gap and the south channel leave, 1479.68 - 17.5 - 34.2 - 3 x 416.54 = 178.36 um, and channel 1-2 takes 0.527 of it (94.00 um, against 84.36 um for channel 2-3).
+Each row's top edge then moves onto the global-route grid, which gives 94.06 um for channel 1-2, 87.16 um for channel 2-3, 34.22 um for the south channel and 14.62 um for the north gap.
+The met4 straps come out in pairs every 53.47 um from 5.44 um.

@@ -577,7 +577,7 @@ Floorplan
 ---------
 
 The core is about 1.6:1, sized so that standard cells fill 45% of the core area outside the macros at the first placement.
-With about 445,000 um2 of cells and 2.47 mm2 of macros this is about 2.35 by 1.47 mm, and the macros take about 70% of it.
+In the release layout, with 451,000 um2 of cells (each flop counted at its scan twin's area) and 2.47 mm2 of macros, the core is 2368.54 by 1479.68 um, and the macros take about 70% of it.
 
 Every macro has pins on all four faces: port 0 on the south and west faces, port 1 on the north and east faces, and two port-1 address bits on the south face.
 The macros stand in three rows of three, and no channel between SRAMs is narrower than 60 um.
@@ -592,14 +592,14 @@ The macros stand in three rows of three, and no channel between SRAMs is narrowe
 
 The clock pin is at the south centre.
 A root buffer there drives a spine along the south channel to an inverter at the foot of each inner vertical channel.
-Each of these drives a trunk up its channel to one inverter for each row channel, and these drive taps along the row channels and the vertical channels (40 in the release layout).
+Each of these drives a trunk up its channel to one inverter for each row channel, and these drive taps along the row channels and the vertical channels (38 in the release layout).
 Every register and SRAM clock pin is served by the nearest tap in its own channel, and each clock gate is copied to every tap that has its registers, so that no gated branch crosses the core behind its gate.
 Spine, trunk and branch nets have double width and spacing.
 The trees below the taps come from the router's tree builder, and delay cells in front of the shallow ones balance them to the deepest.
 The plan estimated 3.0 to 3.15 ns of insertion at ss with derates, and the extracted tree of the release layout reaches 3.0 ns on the parasitics that sign-off reads.
 
-The floorplan script derives the channels from the netlist's area: 80 um for the two horizontal channels between SRAM rows, 131 um for the two vertical channels, 41 um for the south channel and 18 um at the north edge.
-Global placement holds the horizontal channels to 40% density (55% over the first column), the south channel to 20%, and the side gaps and the north gap to 15%.
+The floorplan script derives the channels from the netlist's area. In the release layout they are 94.06 um for the horizontal channel under the list macros and 87.16 um for the one below it, 139.84 um for each of the two vertical channels, 34.22 um for the south channel and 14.62 um at the north edge (floorplan log of the release 1.2 layout).
+Global placement holds the horizontal channels to 40% density (55% over the first column), the vertical channels between the list macros to 60%, the south channel to 20%, and the side gaps and the north gap to 15%.
 The ring pins sit on the south edge under the first vertical channel, because under ``u_link`` their routes crowded the west gap.
 
 The grid has met1 rails, met4 straps in the channels and met5 straps over the whole core, including the macros.
